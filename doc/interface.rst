@@ -1,0 +1,211 @@
+Mangerite-CME interface
+=======================
+
+Mangerite-CME takes one 12-bit RGB pixel per cycle of ``px_clk`` and returns six
+8-bit ink levels for the halftoner. Its curves and tables are written and read
+back over an AHB-Lite slave port on ``hclk``. This page gives everything that
+can be seen at the ports, so that you can verify the block from it. The
+arithmetic of each pixel is given in the plan (Arithmetic).
+
+Ports
+-----
+
+=================== ===== ===== ============ ================================================
+Port                Dir   Width Clock        Use
+=================== ===== ===== ============ ================================================
+``px_clk``          in    1                  pixel clock, 140 MHz
+``px_rst_n``        in    1     async        pixel-side reset, active low
+``px_in_valid``     in    1     px_clk       pixel offered
+``px_in_ready``     out   1     px_clk       pixel accepted (from a register)
+``px_in_data``      in    36    px_clk       {B, G, R}, R in bits 11:0
+``px_in_mark``      in    2     px_clk       bit 0 first pixel of a line, bit 1 last pixel
+``ink_out_valid``   out   1     px_clk       inks offered (from a register)
+``ink_out_ready``   in    1     px_clk       inks taken by the halftoner
+``ink_out_data``    out   48    px_clk       {light M, light C, K, Y, M, C}, C in bits 7:0
+``ink_out_mark``    out   2     px_clk       the pixel's ``px_in_mark``, unchanged
+``hclk``            in    1                  fabric clock, 100 MHz
+``hresetn``         in    1     hclk         fabric reset, active low, released on hclk
+``hsel``            in    1     hclk         AHB-Lite slave select
+``haddr``           in    16    hclk         byte address in the 64 KB window
+``htrans``          in    2     hclk         IDLE, BUSY, NONSEQ, SEQ
+``hwrite``          in    1     hclk         write transfer
+``hsize``           in    3     hclk         transfer size, only word (2) is legal
+``hwdata``          in    32    hclk         write data
+``hready``          in    1     hclk         previous transfer ended on the bus
+``hreadyout``       out   1     hclk         this slave ends its data phase
+``hresp``           out   1     hclk         OKAY (0) or ERROR (1)
+``hrdata``          out   32    hclk         read data
+``scan_en``         in    1                  scan shift enable
+``scan_mode``       in    1                  test mode, bypasses the reset synchronizer
+``scan_in``         in    8                  scan chain inputs
+``scan_out``        out   8                  scan chain outputs, low until insertion
+=================== ===== ===== ============ ================================================
+
+In functional operation ``scan_en`` and ``scan_mode`` are held low.
+
+Pixel stream
+------------
+
+A transfer happens at a rising edge of ``px_clk`` where both valid and ready
+are high, on each side. ``ink_out_valid`` stays high, with data and marks
+unchanged, until its transfer. Pixels leave in the order in which they came in,
+none is lost or repeated, and each keeps its marks.
+
+With ``ink_out_ready`` held high, a pixel taken at edge *t* is offered on
+``ink_out`` from edge *t* + 16 and taken at edge *t* + 17, so the bench
+measures 17 cycles from transfer to transfer. The block then takes and returns
+one pixel in every cycle for as long as pixels are offered. The halftoner may
+hold ``ink_out_ready`` low at any time, and may wait for ``ink_out_valid``
+before it raises ``ink_out_ready``. The block never waits for ready before it
+raises valid, so that halftoner never deadlocks it, and an empty output never
+stalls the pipeline. ``px_in_ready`` falls in the cycle after the first
+one in which offered inks are not taken, so at most one more pixel is taken
+while the output is held.
+
+``px_in_ready`` is low:
+
+* while the pixel side is in reset, and for at least 4 and at most 8 cycles
+  after the synchronized release (see Resets);
+* while the pipeline is stalled by the held output;
+* from the stop for a table access until the grant has been dropped.
+
+Table access
+------------
+
+The curves and tables may only be accessed between pages, with the pixel
+pipeline stopped and empty. Software does this:
+
+1. Set ``CTRL.REQ``.
+2. Wait for ``STATUS.GRANT``.
+3. Write or read the curve nodes and table words.
+4. Clear ``CTRL.REQ``. Pixel intake resumes once ``STATUS.GRANT`` is low.
+
+The pixel side keeps a line state, which a transfer with ``px_in_mark[0]``
+sets and a transfer with ``px_in_mark[1]`` clears (a pixel with both marks is
+a line of one pixel and leaves the state clear). Once the synchronized request
+is high, the pixel side stops intake in the first cycle in which the line
+state, including that cycle's own transfer, is clear. ``px_in_ready`` is low
+from the next cycle. A line that begins in the cycle in which the request is
+first seen is therefore finished before the stop, and every pixel of a line
+uses the same tables. The pixel side grants access once every stage and the
+output are empty, that is once the halftoner has taken the last pixel.
+
+The grant is dropped once the synchronized request is low and no access is in
+progress. ``px_in_ready`` rises one cycle later at the earliest.
+
+Address map
+-----------
+
+Every transfer is a single word: ``hsize`` other than 2, or ``haddr[1:0]``
+other than 0, gets an ERROR response, as does every address that the table
+below does not list and every write to a read-only register.
+
+=============================================== ==== =========== =========================================
+Address                                         Type Access      Contents
+=============================================== ==== =========== =========================================
+0x0000                                          CTRL RW          bit 0 REQ, other bits read 0
+0x0004                                          STAT RO          bit 0 REQ, bit 1 GRANT, bit 2 BUSY, bit 3 PXRST
+0x0008                                          INFO RO          bits 7:0 CURVE_NODES, other bits 0
+0x1000 + 0x200 *c* + 4 *n*                      node RW granted  curve *c* (0 R, 1 G, 2 B), node *n* < CURVE_NODES, bits 12:0
+0x4000 + 0x800 *k* + 8 *w* + 4 *h*              3D   RW granted  3D bank *k* (0 to 3), word *w* (0 to 255), half *h*
+0x8000 + 0x800 *k* + 8 *w* + 4 *h*              split RW granted split bank *k* (0 to 3), word *w* (0 to 255), half *h*
+=============================================== ==== =========== =========================================
+
+Half 0 of a table word is its bits 31:0 and half 1 its bits 63:32 (3D) or
+47:32 (split, in ``hrdata[15:0]``, the upper bits written are ignored and read
+0). Bits 63:60 of a 3D word are stored as written and are not used by the
+pixel path. A curve node is stored as ``hwdata[12:0]``, and reads return it in
+bits 12:0 with the other bits 0. A half write changes only that half.
+
+The status bits are synchronized copies of the pixel side's state and lag it
+by up to three ``hclk`` cycles:
+
+======= ==================================================================
+Bit     Meaning
+======= ==================================================================
+REQ     the request bit as written
+GRANT   the pixel side is stopped and empty and grants table access
+BUSY    the pixel side holds at least one pixel
+PXRST   the pixel side is in reset
+======= ==================================================================
+
+Transfer timing
+---------------
+
+Register reads and writes (CTRL, STAT, INFO) end in their first data-phase
+cycle with OKAY. Every ERROR response is the usual two cycles (``hresp`` high
+with ``hreadyout`` low, then both high). ``hrdata`` is valid only in the last
+cycle of an OKAY read data phase.
+
+A curve or table access is decided in its first data-phase cycle, with
+``CTRL.REQ`` as left by every earlier transfer. It is accepted only if REQ and
+the synchronized GRANT are both set and PXRST is clear. Otherwise it gets
+ERROR and changes nothing. An accepted access crosses to ``px_clk`` and holds
+``hreadyout`` low until the pixel side has done it. It then ends with OKAY, or
+with ERROR if the pixel side was not granting when the access reached it. An
+access ends within 32 ``hclk`` cycles while both clocks run at their nominal
+periods. A write to the data phase of CTRL and a table access in the next
+address phase therefore see the new REQ value: clearing REQ with a table
+access in the next transfer gives ERROR for that access.
+
+Outcomes where requests meet
+----------------------------
+
+=========================================================== =================================================================
+Case                                                        Outcome
+=========================================================== =================================================================
+Table access while pixels use the same bank                 cannot happen: accesses are taken only while granted, and the
+                                                            grant needs an empty pipeline
+Curve write while the curve is in use                       cannot happen, for the same reason
+REQ cleared while an access is in flight                    the access ends normally, the grant is held until it has ended
+REQ cleared with an access in the next transfer             that access gets ERROR
+REQ set again before GRANT was seen low                     the grant may stay high, and intake may never reopen
+Two AHB accesses                                            done in bus order, one at a time
+``hresetn`` during an access                                the access is abandoned, the addressed word keeps its old value
+                                                            or takes the new one, and no other word or node changes
+``px_rst_n`` during an access                               the access ends with ERROR, the addressed word keeps its old value
+                                                            or takes the new one, and no other word or node changes
+=========================================================== =================================================================
+
+Resets
+------
+
+``px_rst_n`` is asserted asynchronously and released through a synchronizer on
+``px_clk``. ``hresetn`` is asserted asynchronously and released synchronously
+to ``hclk``, as AHB requires, and the slave serves a transfer in the first
+cycle after it rises. Curve nodes and table words are kept through both
+resets, and are undefined after power-up, so you must load every node and
+every used word before the first page.
+
+Each reset must be held low for at least 16 cycles of ``px_clk`` and 16 cycles
+of ``hclk``, with both clocks running. That covers the reset synchronizer (2
+cycles), the pixel pipeline, the status synchronizers (3 ``hclk`` cycles), and
+a table access that is being done on the pixel side (at most 8 ``px_clk``
+cycles) followed by the return of its handshake to idle.
+
+=========================== ======================================================================
+Reset                       Effect
+=========================== ======================================================================
+``px_rst_n`` alone          Every pixel in the pipeline and the output is dropped. ``px_in_ready``
+                            and ``ink_out_valid`` are low from the assertion until after the
+                            release. The grant is dropped, PXRST is set, and a pending or new table
+                            access ends with ERROR. After the release ``px_in_ready`` stays low for
+                            at least 4 cycles, so that the request synchronizer has refilled and a
+                            set REQ stops intake before any pixel is taken. With REQ still set the
+                            pixel side then grants again without taking a pixel.
+``hresetn`` alone           CTRL is cleared and the AHB state is idle. The pixel side sees REQ low,
+                            ends any access in progress, drops the grant, and resumes intake.
+                            Pixel traffic is otherwise not disturbed.
+both                        both of the above
+=========================== ======================================================================
+
+A write in the first cycle after ``hresetn`` rises is served. After
+``px_rst_n`` rises, the first cycle with ``px_in_ready`` high accepts a pixel.
+
+Scan
+----
+
+``scan_mode`` high bypasses the reset synchronizer, so that the tester drives
+the pixel reset directly. ``scan_en`` high enables every clock gate and holds
+every SRAM's ``A_MEN`` low. The eight chains are stitched after placement:
+chains 0 to 6 are on ``px_clk`` and chain 7 on ``hclk``.
