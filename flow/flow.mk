@@ -1,0 +1,69 @@
+# Layout flow
+
+FLOW_DIR := flow/$(DESIGN)
+NETLIST_SYNTH := $(OUT)/synth/$(DESIGN).v
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+LAYOUT_LEFS := $(addprefix $(PLATFORM_LEF)/,sg13g2_tech.lef sg13g2_stdcell.lef \
+	RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef)
+LAYOUT_SDC := constraints/$(DESIGN)_func.sdc
+LAYOUT_CONSTRAINTS := $(wildcard constraints/$(DESIGN)_func*.sdc constraints/$(DESIGN)_func*.tcl constraints/$(DESIGN)_revb*.sdc)
+LAYOUT_ENV := OUT_DIR=$(OUT) NETLIST=$(NETLIST_SYNTH) SDC=$(LAYOUT_SDC) \
+	REVB_SDC=constraints/$(DESIGN)_revb_func.sdc PIN_FILE=$(FLOW_DIR)/$(DESIGN)_reva.pins
+PICTURE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+FLOORPLAN_INPUTS := $(NETLIST_SYNTH) $(LAYOUT_CONSTRAINTS) tools/tools.mk \
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/$(DESIGN)_reva.pins \
+	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl $(wildcard tools/hooks/floorplan.tcl)
+PLACE_INPUTS := $(OUT)/2_floorplan.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(wildcard tools/hooks/place.tcl)
+
+CTS_INPUTS := $(OUT)/3_place.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/clock.tcl $(wildcard tools/hooks/cts.tcl)
+
+.PHONY: floorplan place cts check-place check-floorplan
+floorplan: $(OUT)/2_floorplan.odb
+place: $(OUT)/3_place.odb
+cts: $(OUT)/4_cts.odb
+
+# Floorplan, pins, scan flops and power grid
+$(OUT)/2_floorplan.odb: $(call stamp,floorplan,$(FLOORPLAN_INPUTS))
+	@mkdir -p $(OUT)/logs
+	@echo "floorplan: $(DESIGN) at $(THREADS) threads"
+	$(LAYOUT_ENV) $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl > $(OUT)/logs/2_floorplan.log 2>&1 \
+		|| { tail -30 $(OUT)/logs/2_floorplan.log; exit 1; }
+	@grep -E "^(floorplan|pins|scan):|PSM-0040|^Design area" $(OUT)/logs/2_floorplan.log
+
+# Global placement, scan stitch, repair and legalization
+$(OUT)/3_place.odb: $(call stamp,place,$(PLACE_INPUTS))
+	@mkdir -p $(OUT)/logs
+	@echo "place: $(DESIGN) at $(THREADS) threads"
+	$(LAYOUT_ENV) $(PNR_RUN) $(FLOW_DIR)/place.tcl > $(OUT)/logs/3_place.log 2>&1 \
+		|| { tail -30 $(OUT)/logs/3_place.log; exit 1; }
+	@grep -E "^(place|scan):|^Design area" $(OUT)/logs/3_place.log
+	DEF=$(OUT)/3_place.def PNG=$(OUT)/reports/place.png $(PICTURE_RUN) $(OUT)/reports/picture.tcl \
+		> $(OUT)/logs/3_picture.log 2>&1 || { tail -10 $(OUT)/logs/3_picture.log; exit 1; }
+
+$(OUT)/3_place.def $(OUT)/3_place.v $(OUT)/scan_chains.txt: $(OUT)/3_place.odb ;
+
+# Clock trees, SRAM clocks, and setup and hold repair
+$(OUT)/4_cts.odb: $(call stamp,cts,$(CTS_INPUTS))
+	@mkdir -p $(OUT)/logs
+	@echo "cts: $(DESIGN) at $(THREADS) threads"
+	$(LAYOUT_ENV) $(PNR_RUN) $(FLOW_DIR)/clock.tcl > $(OUT)/logs/4_cts.log 2>&1 \
+		|| { tail -30 $(OUT)/logs/4_cts.log; exit 1; }
+	@grep -E "^clock:|^Design area" $(OUT)/logs/4_cts.log
+
+# Order the stamps behind the stages that make their inputs
+$(BUILD)/stamps/floorplan.md5: $(NETLIST_SYNTH)
+$(BUILD)/stamps/place.md5: $(OUT)/2_floorplan.odb
+$(BUILD)/stamps/cts.md5: $(OUT)/3_place.odb
+
+# Checks of the placed design
+check-place: $(OUT)/3_place.odb
+	$(LAYOUT_ENV) CHECK_DB=$(OUT)/3_place.odb $(PNR_RUN) $(FLOW_DIR)/checks.tcl > $(OUT)/logs/3_checks.log 2>&1 \
+		|| { grep "^checks:" $(OUT)/logs/3_checks.log; tail -5 $(OUT)/logs/3_checks.log; exit 1; }
+	@grep "^checks:" $(OUT)/logs/3_checks.log
+
+check-floorplan: $(OUT)/3_place.def $(OUT)/scan_chains.txt
+	python3 scripts/check_floorplan.py --def $(OUT)/3_place.def --settings $(FLOW_DIR)/setup.tcl \
+		--pins $(FLOW_DIR)/$(DESIGN)_reva.pins --chains $(OUT)/scan_chains.txt --lef $(LAYOUT_LEFS)

@@ -1,0 +1,196 @@
+# Mangerite clock tree
+
+set load_db [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/mangerite"}]/3_place.odb
+source flow/mangerite/setup.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[file exists tools/hooks/cts.tcl]} { source tools/hooks/cts.tcl }
+set stage_start [clock seconds]
+
+# Read a rising clock arrival, midway between early and late
+proc rise_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "clock: no rising clock arrival at [get_full_name $pin] in $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Report the stage figures
+proc report_stage {label} {
+  set setup [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1] 0]
+  set hold [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack -group_path_count 1] 0]
+  with_output_to_variable tns { report_tns -digits 3 }
+  set cells 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} { continue }
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "clock: %-14s setup WNS %7.3f ns (slow), %s, hold WNS %7.3f ns (fast), %d cells, %.0f um2" \
+    $label [get_property $setup slack] [string trim $tns] [get_property $hold slack] $cells [expr {$area / $dbu / $dbu}]]
+}
+
+# Report the register arrivals of each clock
+proc report_tree {label} {
+  foreach scene {slow fast} {
+    set times {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      if {[get_property [$pin instance] is_macro]} { continue }
+      with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+      if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        dict lappend times $clock [expr {($early + $late) / 2.0}]
+      }
+    }
+    dict for {clock values} $times {
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts [format "clock: %-14s %-6s %-4s insertion %.3f ns, skew %.3f ns over %d registers" \
+        $label $clock $scene $high [expr {$high - $low}] [llength $values]]
+    }
+  }
+}
+
+# Take the SRAM clock pins off the net
+# The tree builder would balance each A_CLK like a register. The pins are hung
+# back on the built tree below, at a point chosen against their capture flops.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set iterm [$inst findITerm A_CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getName] ne "px_clk"} { error "clock: [$inst getName]/A_CLK is not on px_clk" }
+  $iterm disconnect
+  lappend srams $inst
+}
+puts "clock: [llength $srams] SRAM clock pins taken off px_clk"
+
+# Build the trees
+# Liberty allows a fanout of 8, so leaf clusters hold 8 sinks at most. The skew
+# bound keeps half of the limit in hand for routing and the other corners.
+set cluster_size 8
+set tree_skew 0.30
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $tree_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts -out_file $report_dir/cts.rpt
+
+# Hang each SRAM clock on the tree
+# A_CLK must reach the macro no later than its capture flops and at most
+# 0.3 ns ahead of them, and the chain aims 0.05 ns inside that window at the
+# slow corner, to leave room for routing and repair. It joins the net that feeds the capture clock gate,
+# so that both share the tree up to that point, through a chain of buffers
+# beside the gate that stands in for the gate and its subtree. Buffers are
+# added at the pin until the arrival falls in that window at both corners.
+set lead_max 0.30
+set lead_margin 0.05
+set chain_cell sg13g2_buf_2
+set chain_limit 8
+set fh [open $report_dir/cts_sram_clocks.rpt w]
+foreach inst $srams {
+  set name [$inst getName]
+  set clock_pin [$inst findITerm A_CLK]
+
+  # Find the capture flops and their gate
+  set captures {}
+  foreach iterm [$inst getITerms] {
+    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} { continue }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} { lappend captures [$load getInst] }
+    }
+  }
+  set net [[[lindex $captures 0] findITerm CLK] getNet]
+  set gate "NULL"
+  for {set depth 0} {$depth < 16 && $gate eq "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { break }
+    if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set gate $driver
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {$gate eq "NULL"} { error "clock: no clock gate found ahead of the capture flops of $name" }
+
+  # Set the window from the capture flops
+  set window {}
+  foreach scene {slow fast} {
+    set times [lmap flop $captures { rise_arrival [get_pins [$flop getName]/CLK] $scene }]
+    set margin [expr {$scene eq "slow" ? $lead_margin : 0.0}]
+    dict set window $scene [list [expr {[tcl::mathfunc::max {*}$times] - $lead_max + $margin}] \
+      [expr {[tcl::mathfunc::min {*}$times] - $margin}] $margin]
+  }
+
+  # Grow the chain until the arrival fits
+  $clock_pin connect [[$gate findITerm CLK] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  set location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
+  set chain {}
+  while 1 {
+    estimate_parasitics -placement
+    set state fits
+    set leads {}
+    foreach scene {slow fast} {
+      lassign [dict get $window $scene] low high margin
+      set arrival [rise_arrival [get_pins $name/A_CLK] $scene]
+      lappend leads [format "%s %.3f to %.3f ns ahead" $scene [expr {$high + $margin - $arrival}] \
+        [expr {$low + $lead_max - $margin - $arrival}]]
+      if {$arrival > $high} { set state late } elseif {$arrival < $low && $state ne "late"} { set state early }
+    }
+    if {$state ne "early"} { break }
+    if {[llength $chain] >= $chain_limit} { break }
+    set buffer [insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $name/A_CLK] -location $location \
+      -buffer_name sram_clock_buf -net_name sram_clock]
+    lappend chain $buffer
+  }
+  if {$state ne "fits"} { error "clock: $name/A_CLK is $state after [llength $chain] buffers: [join $leads {, }]" }
+  set_dont_touch $chain
+  set line [format "%-24s behind %-34s %d buffers, %s" $name [$gate getName] [llength $chain] [join $leads {, }]]
+  puts "clock: $line"
+  puts $fh $line
+}
+close $fh
+estimate_parasitics -placement
+report_stage "tree"
+report_tree "tree"
+
+# Time against the built tree
+# Port budgets count from the mean register arrival once the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage "constraints"
+
+# Repair setup
+repair_timing -setup
+report_stage "setup repair"
+
+# Repair hold
+# Hold is repaired with scan_en free, so that the chain hops between leaves
+# are padded as well. The SRAM inputs need 0.1 ns in hand at the fast corner.
+set hold_margin 0.10
+set test_controls [get_ports {scan_en}]
+unset_case_analysis $test_controls
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 $test_controls
+report_stage "hold repair"
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_stage "legalized"
+report_tree "legalized"
+puts "clock: stage took [expr {[clock seconds] - $stage_start}] s"
+
+# Save
+write_db $out_dir/4_cts.odb
+report_design_area

@@ -1,0 +1,98 @@
+# Mangerite block setup
+
+# Paths
+set design mangerite
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/$design"}]
+set report_dir $out_dir/reports
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$out_dir/synth/$design.v"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${design}_func.sdc"}]
+set revb_sdc_file [expr {[info exists ::env(REVB_SDC)] ? $::env(REVB_SDC) : "constraints/${design}_revb_func.sdc"}]
+set pin_file [expr {[info exists ::env(PIN_FILE)] ? $::env(PIN_FILE) : "flow/$design/${design}_reva.pins"}]
+file mkdir $report_dir
+
+# Outline
+# The die is an L: a 1.6:1 rectangle with its northeast corner notched out,
+# the notch 0.5 of the width by 0.6 of the height. The width was set once from
+# the first synthesis at 17 curve nodes, for 53% of the core L filled by cells
+# (with their scan flops) and macros.
+set die_width 2196.00
+set die_height 1372.56
+set notch_width 1098.24
+set notch_height 823.62
+set core_margin_x 10.08
+set core_margin_y 11.34
+set utilisation_target 53.0
+set utilisation_tolerance 3.0
+
+# Macros
+set lut3d_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set split_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set lut3d_path {u_lut3d[./]u_bank([0-3])[./]}
+set split_path {u_split[./]u_bank([0-3])[./]}
+set macro_channel 80.0
+set lut3d_pair_gap 60.0
+set split_pair_gap 100.0
+set macro_halo 10.0
+
+# Output corner and revision B room at the inner corner
+set output_registers {^u_flow[./](ink_out|second)_}
+set output_corner_size 120.0
+set eco_band_width 20.0
+set eco_band_length 200.0
+
+# Routing
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Placement
+# Wire-length placement followed by timing repair gave more slack, fewer
+# buffers and shorter wires than timing-driven placement on this netlist.
+set place_density 0.60
+set place_timing_driven 0
+set scan_chains_px 7
+set scan_chains_hclk 1
+set scan_stripe_height 40.0
+
+# Libraries
+# Views come from the flow's platform, which sign-off reads too. The SRAM
+# timing views are the PDK's, because the platform's copies quote the
+# output capacitance limit, which then reads as zero.
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs [list $platform_dir/lef/$lut3d_master.lef $platform_dir/lef/$split_master.lef]
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_lib_dir/${lut3d_master}_slow_1p08V_125C.lib \
+  $sram_lib_dir/${split_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_lib_dir/${lut3d_master}_fast_1p32V_m55C.lib \
+  $sram_lib_dir/${split_master}_fast_1p32V_m55C.lib]
+
+# Read libraries
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+
+# Read the design
+# A stage after the floorplan starts from the database of the stage before.
+if {[info exists load_db]} {
+  read_db $load_db
+} else {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs { read_lef $lef }
+  read_verilog $netlist
+  link_design $design
+}
+
+# Read constraints and wire models
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+# Bar cells that the repairs must not add
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
