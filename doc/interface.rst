@@ -163,8 +163,10 @@ REQ set again before GRANT was seen low                     the grant may stay h
 Two AHB accesses                                            done in bus order, one at a time
 ``hresetn`` during an access                                the access is abandoned, the addressed word keeps its old value
                                                             or takes the new one, and no other word or node changes
-``px_rst_n`` during an access                               the access ends with ERROR, the addressed word keeps its old value
-                                                            or takes the new one, and no other word or node changes
+``px_rst_n`` during an access                               the access ends with ERROR, or with OKAY where its acknowledge was
+                                                            already crossing and the access was done. The addressed word keeps
+                                                            its old value or takes the new one, and no other word or node changes
+REQ cleared before GRANT was given                          the stop is withdrawn and intake reopens without a grant
 =========================================================== =================================================================
 
 Resets
