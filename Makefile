@@ -10,6 +10,10 @@ BUILD := build
 OUT := $(BUILD)/$(DESIGN)
 THREADS ?= 8
 
+# Installed kit and flow platform
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # Content stamps
@@ -31,3 +35,33 @@ all: test
 
 include tools/tools.mk
 include flow/flow.mk
+
+# Sign-off command
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := $(BUILD)/signoff
+
+# Continuous integration
+# The function checks, the flow through placement with its own checks, the
+# equivalence of the placed netlist with the RTL and the early sign-off of
+# the placed layout. A failing own check passes only while its key stands in
+# signoff/pending.
+.PHONY: test test-model test-function test-flow test-equivalence test-early test-floorplan
+test: test-model test-function test-flow test-equivalence test-early test-floorplan
+	@echo "test: every CI check passed"
+
+test-model:
+	python3 -m pytest -q model
+
+test-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+
+test-flow: check-place
+
+test-equivalence: $(OUT)/3_place.v
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(OUT)/3_place.v
+
+test-early: $(OUT)/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
+
+test-floorplan: check-floorplan

@@ -100,16 +100,18 @@ Every transfer is a single word: ``hsize`` other than 2, or ``haddr[1:0]``
 other than 0, gets an ERROR response, as does every address that the table
 below does not list and every write to a read-only register.
 
-=============================================== ==== =========== =========================================
-Address                                         Type Access      Contents
-=============================================== ==== =========== =========================================
-0x0000                                          CTRL RW          bit 0 REQ, other bits read 0
-0x0004                                          STAT RO          bit 0 REQ, bit 1 GRANT, bit 2 BUSY, bit 3 PXRST
-0x0008                                          INFO RO          bits 7:0 CURVE_NODES, other bits 0
-0x1000 + 0x200 *c* + 4 *n*                      node RW granted  curve *c* (0 R, 1 G, 2 B), node *n* < CURVE_NODES, bits 12:0
-0x4000 + 0x800 *k* + 8 *w* + 4 *h*              3D   RW granted  3D bank *k* (0 to 3), word *w* (0 to 255), half *h*
-0x8000 + 0x800 *k* + 8 *w* + 4 *h*              split RW granted split bank *k* (0 to 3), word *w* (0 to 255), half *h*
-=============================================== ==== =========== =========================================
+=============================== ===== =========== =================================================
+Address                         Name  Access      Contents
+=============================== ===== =========== =================================================
+0x0000                          CTRL  RW          bit 0 REQ, other bits read 0
+0x0004                          STAT  RO          bit 0 REQ, bit 1 GRANT, bit 2 BUSY, bit 3 PXRST
+0x0008                          INFO  RO          bits 7:0 CURVE_NODES, other bits 0
+0x1000 + 0x200 c + 4 n          node  granted     curve c (0 R, 1 G, 2 B), node n < CURVE_NODES, bits 12:0
+0x4000 + 0x800 k + 8 w + 4 h    3D    granted     3D bank k (0 to 3), word w (0 to 255), half h
+0x8000 + 0x800 k + 8 w + 4 h    split granted     split bank k (0 to 3), word w (0 to 255), half h
+=============================== ===== =========== =================================================
+
+Curve nodes and table words are read and written only while granted.
 
 Half 0 of a table word is its bits 31:0 and half 1 its bits 63:32 (3D) or
 47:32 (split, in ``hrdata[15:0]``, the upper bits written are ignored and read

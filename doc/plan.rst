@@ -45,7 +45,7 @@ curves.
 The grid has 9 nodes in each of R, G and B. Each curve output *y* is indexed
 one bit wider:
 
-* *u* = *y* + *y*[11] (0 to 4096)
+* *u* = *y* + *y*\ [11] (0 to 4096)
 * cell *c* = min(*u* >> 9, 7), fraction *p* = *u* - 512 *c* (0 to 512)
 
 So 4095 lands in cell 7 with fraction 512, exactly on node 8. Each node holds
@@ -85,8 +85,8 @@ Split lookup
 The table has 33 hue nodes by 17 lightness nodes, each with six 8-bit inks
 (C in bits 7:0, then M, Y, K, light C and light M).
 
-* *uh* = *H* + *H*[9], hue cell *hc* = min(*uh* >> 5, 31), fraction *hf* = *uh* - 32 *hc* (0 to 32)
-* *ul* = *L* + *L*[9], lightness cell *lc* = min(*ul* >> 6, 15), fraction *lf* = *ul* - 64 *lc* (0 to 64)
+* *uh* = *H* + *H*\ [9], hue cell *hc* = min(*uh* >> 5, 31), fraction *hf* = *uh* - 32 *hc* (0 to 32)
+* *ul* = *L* + *L*\ [9], lightness cell *lc* = min(*ul* >> 6, 15), fraction *lf* = *ul* - 64 *lc* (0 to 64)
 
 Hue does not wrap, because the table holds node 32. Bank *k* = 2 (*l* mod 2) +
 (*h* mod 2) holds node (*h*, *l*) at address 9 (*h* >> 1) + (*l* >> 1), so 153
@@ -134,3 +134,153 @@ E14   split_unit   *B*, unrounded
 E15   ink_limit    product with *Q* + 1
 E16   ink_limit    rounding to 8 bits, output register
 ===== ============ ===================================================================================
+
+Clocks and resets
+-----------------
+
+``px_clk`` (7.14 ns) and ``hclk`` (10.0 ns) are asynchronous. Every signal
+that crosses between them passes a two-flop synchronizer (``sync_2ff``) or is
+a held word that a synchronized handshake qualifies:
+
+============================== ========= ========================================
+Signal                         Direction Scheme
+============================== ========= ========================================
+CTRL.REQ                       to px     synchronizer
+handshake request              to px     synchronizer
+held address, data, mask       to px     qualified by the handshake request
+handshake acknowledge          to h      synchronizer
+read data                      to h      qualified by the acknowledge
+grant, busy, pixel-side reset  to h      synchronizer
+============================== ========= ========================================
+
+The synchronizers have no reset, so that neither reset disturbs what they
+pass. ``px_rst_n`` is asserted asynchronously and released by a two-flop
+reset synchronizer. A second copy of it, synchronized on both edges and with
+no asynchronous clear, is the synchronous reset of the flops that can write a
+table or a curve node: the loader's SRAM enables, the load-mux selects, the
+curve write enables, the grant and the loader's pixel-side access engine.
+``scan_mode`` bypasses both copies. ``hresetn`` is used directly by the AHB
+slave, since the system releases it on ``hclk``.
+
+The minimum reset length of 16 cycles of each clock (interface description,
+Resets) is set by the longest sequence that a reset must clear: a table
+access in progress on the pixel side (at most 8 ``px_clk`` cycles), the
+return of the request and acknowledge to idle through two synchronizers
+(about 3 cycles of each clock), and the 3-cycle status synchronizers.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every pipeline stage register of a unit sits behind a ``clock_gate``
+(``sg13g2_slgcp_1``) enabled by the previous stage's valid and the
+registered stall. Each curve node has its own gate, enabled by its write
+strobe, and each SRAM capture register one, enabled by a moving pixel or a
+loader read. The test enable of every gate is ``scan_en``.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% derate, from the
+kit's Liberty views.
+
+============================== =========== ===========================================
+Path                           Budget (ns) Derivation
+============================== =========== ===========================================
+px_clk period                  7.14        140 MHz
+setup uncertainty              0.2142      3% of the period
+SRAM read into capture flop    about 1.0   7.14 - 0.21 - 5.5 (clock to output, derated) - setup and 60 um of wire
+SRAM address (E4, E9)          about 3     negative setup of about 0.7 ns at the pins
+pixel input (revision A)       2.856       40% of the period, from the mean clock arrival
+pixel output (revision A)      2.856       40%
+pixel ports (revision B)       3.57        50%, so revision A keeps 10% of the period spare on every port path
+AHB ports                      5.0         50% of the hclk period
+insertion delay                2.7         at most, per domain
+skew                           0.6         at most, per domain
+macro clock lead               0 to 0.3    each ``A_CLK`` at most 0.3 ns ahead of its capture flops, never behind
+============================== =========== ===========================================
+
+The read data path binds. Its slack holds only while each macro's clock
+arrives no later than its capture flops, so the tree gives each macro its
+clock up to 0.3 ns early. An early macro clock also eases hold at the macro
+inputs (0.85 to 1.08 ns at the slow corner), which would otherwise need up to
+two delay cells on about 1,000 input pins.
+
+Size and curve node count
+-------------------------
+
+The curve node count moves the size most. Each value was synthesized and
+placed on the same flow (runs/ has the records):
+
+============ ================= ========================== =============== =============
+CURVE_NODES  Cells, synthesis  Logic cells, no buffers    Cells, placed   Flops
+                               or ties
+============ ================= ========================== =============== =============
+17           26,304            25,556                     29,776          3,055
+33           28,245            27,465                     32,148          3,676
+65           33,220            31,991                     not placed      4,921
+============ ================= ========================== =============== =============
+
+The placed count at 17 nodes lies nearest the planned 31,000 cells, so
+``CURVE_NODES`` is 17. The clock tree and hold repair come on top of the
+placed figures. At 17 nodes the node spacing is 256 codes and *s* is 8.
+
+Floorplan
+---------
+
+The outline is an L: a 1.6:1 rectangle with its northeast 30% notched out for
+the halftoner's line buffer. It was sized once from the first synthesis at 17
+nodes and is frozen:
+
+============================================ ===============
+Item                                         Area (um2)
+============================================ ===============
+standard cells, synthesis                    376,678
+scan flops over plain flops (3,055 flops)    44,518
+eight SRAM macros                            656,122
+total                                        1,077,318
+core L at 53% utilization                    2,032,676
+============================================ ===============
+
+With core margins of 10.08 um (x) and 11.34 um (y) and the notch at half the
+width and 0.6 of the height, the core L has that area for a die width of
+2,196 um. The die is 2,196.00 x 1,372.56 um and the notch 1,098.24 x 823.62
+um, all on the site and row grid, so the inner corner lies at (1,097.76,
+548.94). The notch carries no rows, since the die and core are L-shaped
+polygons.
+
+============================ ===============================================================
+Region                       Contents
+============================ ===============================================================
+west column, north           3D banks as two facing pairs against the west and north edges:
+                             bank 0 (MX) and bank 1 (R0) around channel A, bank 2 (MX) and
+                             bank 3 (R0) around channel B, 80 um channels, 60 um between
+                             the pairs, bank 3 at the top
+west column, east strip      tetrahedral blend and the path from the 3D unit to the split
+                             address logic
+south band, east             split banks 0 (MX) and 2 (MX) against the south edge, banks 1
+                             and 3 (R0) above them across channel C (80 um), 100 um between
+                             the pairs
+inner corner                 output registers and skid buffer, within 120 um of the corner
+inner edges near the corner  20 x 200 um bands kept free of cells for the revision B ECO
+south band, west             intake, curves, 3D address logic, loader near the AHB pins
+============================ ===============================================================
+
+Each SRAM's pins lie on its bottom edge in R0, so the lower bank of each pair
+is mirrored to face its pins into the channel, and each capture flop is
+placed beside its ``A_DOUT`` pin before global placement. Macros have a 10 um
+halo. Pixel inputs and ``px_rst_n`` are on the west edge between y 297 and
+566, AHB, scan and clock pins on the south edge west of x 960, ``px_clk`` at x
+884 under the L's centroid, and revision A's ink-out pins on the east-facing
+inner edge between y 575 and 725.
+
+Power grid
+~~~~~~~~~~
+
+Standard cells are fed by Metal1 rails. Metal5 straps (1.8 um at a 75.6 um
+pitch) run east-west over the rows, and a macro grid of Metal5 straps (2 um
+at 20 um) crosses every SRAM's Metal4 VDD, VDDARRAY and VSS pins. TopMetal1
+straps (4 um) run north-south and TopMetal2 straps (4.8 um) east-west, both
+at 75.6 um. VDDARRAY joins VDD. The block's supply pins are its TopMetal2
+straps. Since no TopMetal2 line is wider than 5 um, the kit's 5 um spacing
+rule for wide parallel TopMetal2 lines does not bind, and the grid has no
+rings.
