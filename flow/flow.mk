@@ -19,11 +19,20 @@ PLACE_INPUTS := $(OUT)/2_floorplan.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
 
 CTS_INPUTS := $(OUT)/3_place.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
 	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/clock.tcl $(wildcard tools/hooks/cts.tcl)
+ROUTE_INPUTS := $(OUT)/4_cts.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(wildcard tools/hooks/route.tcl)
+FINAL := $(OUT)/final
 
-.PHONY: floorplan place cts check-place check-floorplan
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+
+.PHONY: floorplan place cts route gds check-place check-floorplan check-clock check-tm2
 floorplan: $(OUT)/2_floorplan.odb
 place: $(OUT)/3_place.odb
 cts: $(OUT)/4_cts.odb
+route: $(OUT)/5_route.odb
+gds: $(FINAL)/$(DESIGN).gds
 
 # Floorplan, pins, scan flops and power grid
 $(OUT)/2_floorplan.odb: $(call stamp,floorplan,$(FLOORPLAN_INPUTS))
@@ -53,10 +62,28 @@ $(OUT)/4_cts.odb: $(call stamp,cts,$(CTS_INPUTS))
 		|| { tail -30 $(OUT)/logs/4_cts.log; exit 1; }
 	@grep -E "^clock:|^Design area" $(OUT)/logs/4_cts.log
 
+# Global route, repair, antennas, detailed route and fill
+$(OUT)/5_route.odb: $(call stamp,route,$(ROUTE_INPUTS))
+	@mkdir -p $(OUT)/logs
+	@echo "route: $(DESIGN) at $(THREADS) threads"
+	$(LAYOUT_ENV) $(PNR_RUN) $(FLOW_DIR)/route.tcl > $(OUT)/logs/5_route.log 2>&1 \
+		|| { tail -30 $(OUT)/logs/5_route.log; exit 1; }
+	@grep -E "^route:|^Design area" $(OUT)/logs/5_route.log
+
+$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(OUT)/5_route.odb ;
+
+# Merged layout and its picture
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --lef $(LAYOUT_LEFS) --gds $(KIT_GDS) \
+		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --top $(DESIGN) --out $@ 2>&1 | grep -v "^Warning: No mapping for purpose"
+	DEF=$< PNG=$(OUT)/reports/final.png $(PICTURE_RUN) $(OUT)/reports/picture.tcl \
+		> $(OUT)/logs/6_picture.log 2>&1 || { tail -10 $(OUT)/logs/6_picture.log; exit 1; }
+
 # Order the stamps behind the stages that make their inputs
 $(BUILD)/stamps/floorplan.md5: $(NETLIST_SYNTH)
 $(BUILD)/stamps/place.md5: $(OUT)/2_floorplan.odb
 $(BUILD)/stamps/cts.md5: $(OUT)/3_place.odb
+$(BUILD)/stamps/route.md5: $(OUT)/4_cts.odb
 
 # Checks of the placed design
 check-place: $(OUT)/3_place.odb
@@ -67,3 +94,21 @@ check-place: $(OUT)/3_place.odb
 check-floorplan: $(OUT)/3_place.def $(OUT)/scan_chains.txt
 	python3 scripts/check_floorplan.py --def $(OUT)/3_place.def --settings $(FLOW_DIR)/setup.tcl \
 		--pins $(FLOW_DIR)/$(DESIGN)_reva.pins --chains $(OUT)/scan_chains.txt --lef $(LAYOUT_LEFS)
+
+# Checks of the routed design
+# The clock check runs once for each mode, and both runs are summed, so that
+# a failure in the first still shows the second.
+CLOCK_MODES := func shift
+check-clock: $(FINAL)/$(DESIGN).def
+	@rm -f $(addprefix $(OUT)/reports/clock_check_,$(addsuffix .txt,$(CLOCK_MODES)))
+	@status=0; for mode in $(CLOCK_MODES); do \
+		MODE=$$mode OUT_DIR=$(OUT) openroad -no_init -exit $(FLOW_DIR)/clock_check.tcl > $(OUT)/logs/clock_check_$$mode.log 2>&1 || status=1; \
+		grep -E "^clock_check:|passed, .* failed|Error" $(OUT)/logs/clock_check_$$mode.log; \
+		grep -qE "^[0-9]+ passed, [0-9]+ failed" $(OUT)/logs/clock_check_$$mode.log || status=1; \
+	done; \
+	cat $(addprefix $(OUT)/reports/clock_check_,$(addsuffix .txt,$(CLOCK_MODES))) \
+		| awk '/^PASS/ {p++} /^FAIL/ {f++} END {printf "clock check: %d passed, %d failed\n", p, f}'; \
+	exit $$status
+
+check-tm2: $(FINAL)/$(DESIGN).gds
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $< --top $(DESIGN)

@@ -9,7 +9,7 @@ set stage_start [clock seconds]
 
 # Read a rising clock arrival, midway between early and late
 proc rise_arrival {pin scene} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
   if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
     error "clock: no rising clock arrival at [get_full_name $pin] in $scene"
   }
@@ -39,8 +39,9 @@ proc report_tree {label} {
   foreach scene {slow fast} {
     set times {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
-      if {[get_property [$pin instance] is_macro]} { continue }
-      with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+      set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+      if {[[$inst getMaster] isBlock]} { continue }
+      with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
       if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
         dict lappend times $clock [expr {($early + $late) / 2.0}]
       }
@@ -69,22 +70,21 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $srams] SRAM clock pins taken off px_clk"
 
 # Build the trees
-# Liberty allows a fanout of 8, so leaf clusters hold 8 sinks at most. The skew
-# bound keeps half of the limit in hand for routing and the other corners.
+# Liberty allows a fanout of 8, so leaf clusters hold 8 sinks at most.
 set cluster_size 8
-set tree_skew 0.30
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $tree_skew
+if {![info exists tree_options]} { set tree_options {} }
+clock_tree_synthesis -sink_clustering_size $cluster_size {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $report_dir/cts.rpt
 
 # Hang each SRAM clock on the tree
 # A_CLK must reach the macro no later than its capture flops and at most
-# 0.3 ns ahead of them, and the chain aims 0.05 ns inside that window at the
-# slow corner, to leave room for routing and repair. It joins the net that feeds the capture clock gate,
-# so that both share the tree up to that point, through a chain of buffers
-# beside the gate that stands in for the gate and its subtree. Buffers are
-# added at the pin until the arrival falls in that window at both corners.
+# 0.3 ns ahead of them. It joins the net that feeds the capture clock gate, so
+# that both share the tree up to there, through a chain of buffers beside the
+# gate that stands in for the gate and its subtree. Buffers are added at the
+# pin until the arrival lies in the window at both corners, 0.05 ns inside it
+# at the slow corner to leave room for routing and repair.
 set lead_max 0.30
 set lead_margin 0.05
 set chain_cell sg13g2_buf_2

@@ -94,6 +94,35 @@ foreach {inst x y orient} $macro_places {
 # Cut rows under the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
 
+# Keep global placement out of the channels
+# Global placement filled the channels between the macros with logic, and
+# global routing then overflowed where the macro nets leave them, by 6,085
+# tracks at the first placement. Each channel and the gap between the macros of a pair get a
+# soft blockage, so that global placement stays out, while capture flops, tie
+# cells and hold and repair buffers may still be legalized there.
+proc macro_box {inst dbu} {
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }
+}
+set keep_outs {}
+foreach {lower upper} {0 1 1 2 2 3} {
+  lassign [macro_box [dict get $lut3d_banks $lower] $dbu] x0 - x1 y0
+  lassign [macro_box [dict get $lut3d_banks $upper] $dbu] - y1
+  lappend keep_outs [list $x0 $y0 $x1 $y1]
+}
+foreach {lower upper} {0 1 2 3} {
+  lassign [macro_box [dict get $split_banks $lower] $dbu] x0 - x1 y0
+  lassign [macro_box [dict get $split_banks $upper] $dbu] - y1
+  lappend keep_outs [list $x0 $y0 $x1 $y1]
+}
+lassign [macro_box [dict get $split_banks 0] $dbu] - y0 x0
+lassign [macro_box [dict get $split_banks 3] $dbu] x1 - - y1
+lappend keep_outs [list $x0 $y0 $x1 $y1]
+foreach region $keep_outs {
+  create_blockage -region $region -soft
+  puts [format "floorplan: soft blockage (%.2f, %.2f) to (%.2f, %.2f)" {*}$region]
+}
+
 # Keep revision B room free along both inner edges
 # The ECO buffers the ink-out bus from the north-facing inner edge, so both
 # inner edges near the corner are kept empty until then.

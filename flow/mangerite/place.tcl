@@ -73,9 +73,12 @@ write_db $out_dir/3_1_global_place.odb
 # The functional constraints hold the test controls by case analysis, and a
 # repair leaves such nets alone. The hold is lifted for the repair so that
 # scan_en, which reaches every flop and clock gate, gets its buffer tree.
+# Every port gets a buffer of its own first, because sign-off wants one
+# between each switching port and the logic behind it.
 estimate_parasitics -placement
 set test_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_controls
+buffer_ports
 repair_design
 set_case_analysis 0 $test_controls
 
