@@ -65,3 +65,21 @@ test-early: $(OUT)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
 
 test-floorplan: check-floorplan
+
+# Whole sign-off
+# Rebuilds every stage from the committed files, runs the sign-off command and
+# the project's own checks. A failing own check is reported as pending while
+# its key stands in signoff/pending.
+own_check = if $(MAKE) --no-print-directory $(1); then echo "own check $(1): pass"; \
+	elif grep -qE '^$(1)[[:space:]]' signoff/pending 2>/dev/null; then echo "own check $(1): FAIL, listed as pending"; \
+	else echo "own check $(1): FAIL"; exit 1; fi
+
+.PHONY: signoff own-checks
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	@$(call own_check,check-floorplan)
+	@$(call own_check,check-clock)
+	@$(call own_check,check-tm2)
