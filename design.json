@@ -28,7 +28,17 @@
     "data": ["tests/cases"],
     "seconds": 15,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=tables",
+      "+test=reload",
+      "+test=ahb",
+      "+test=reset_px +seed=3 +verilator+rand+reset+2",
+      "+test=reset_h +seed=4 +verilator+rand+reset+2",
+      "+test=reset_both +seed=5 +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mangerite_model.py",
