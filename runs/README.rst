@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run that decided something. Setup figures are at the slow
+corner (1.08 V, 125 C) with 5% derate and the specification's uncertainty;
+hold is at the fast corner. Placement figures use placement parasitics,
+routed figures extracted ones. A dash marks a figure that the run did not
+produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - px_clk WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Cells
+   * - `first-synthesis <first-synthesis.rst>`_ (33 nodes)
+     - synthesis
+     - -0.389 (ideal clocks, before repair)
+     - -10.7
+     - \-
+     - \-
+     - \-
+     - 421,437
+     - 28,245
+   * - `first-placement <first-placement.rst>`_ (33 nodes)
+     - detailed placement
+     - +0.576
+     - 0
+     - \-
+     - 2,480 (trial route)
+     - \-
+     - 508,212
+     - 32,148
+   * - `node-count <node-count.rst>`_ (17 nodes, same outline)
+     - detailed placement
+     - +0.134
+     - 0
+     - \-
+     - \-
+     - \-
+     - 450,079
+     - 29,979
+   * - `outline-17 <node-count.rst>`_ (17 nodes, outline resized)
+     - detailed placement
+     - +0.625
+     - 0
+     - \-
+     - \-
+     - \-
+     - 446,823
+     - 29,776
+   * - `first-signoff <first-signoff.rst>`_ (17 nodes)
+     - routed, whole sign-off
+     - +0.285 (sign-off)
+     - 0
+     - +0.089 (sign-off)
+     - 71 (global route, adjusted)
+     - 0
+     - 463,427
+     - 30,792
