@@ -268,7 +268,9 @@ south band, west             intake, curves, 3D address logic, loader near the A
 Each SRAM's pins lie on its bottom edge in R0, so the lower bank of each pair
 is mirrored to face its pins into the channel, and each capture flop is
 placed beside its ``A_DOUT`` pin before global placement. Macros have a 10 um
-halo. Pixel inputs and ``px_rst_n`` are on the west edge between y 297 and
+halo, and soft placement blockages cover the channels and gaps between them,
+so that the placer leaves room for the macro nets where they leave the
+channels. Pixel inputs and ``px_rst_n`` are on the west edge between y 297 and
 566, AHB, scan and clock pins on the south edge west of x 960, ``px_clk`` at x
 884 under the L's centroid, and revision A's ink-out pins on the east-facing
 inner edge between y 575 and 725.
