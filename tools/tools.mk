@@ -92,3 +92,39 @@ eqcheck: $(SYNTH_NETLIST)
 	@echo "eqcheck: running in $(EQ_REAL)"
 	cd $(EQ_REAL) && $(EQCHECK) --config job.yaml
 	@echo "eqcheck: $(NETLIST) is equivalent to the RTL"
+
+# Simulation models of the kit
+SRAM_MODELS := $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+SIM_SEED ?= 1
+SIM_DIR := $(OUT)/sim
+
+# Control outputs known after reset, in four states from X (XPROP_ARGS=+no_reset shows a failure)
+XPROP_ARGS ?=
+.PHONY: check-xprop
+check-xprop: $(RTL) tb/xcheck_tb.sv
+	@mkdir -p $(SIM_DIR)
+	@echo "check-xprop: RTL from X, seed $(SIM_SEED) $(XPROP_ARGS)"
+	$(SIM) sim --top xcheck_tb --timescale 1ns/1ps --seed $(SIM_SEED) --threads 1 -nospecify +define+FUNCTIONAL \
+		$(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODELS) $(RTL) tb/xcheck_tb.sv $(XPROP_ARGS) > $(SIM_DIR)/xcheck.log 2>&1 \
+		|| { tail -30 $(SIM_DIR)/xcheck.log; exit 1; }
+	@grep -E "^(xcheck:|PASS|FAIL)|passed, .* failed" $(SIM_DIR)/xcheck.log
+	@grep -qE "^5 passed, 0 failed" $(SIM_DIR)/xcheck.log
+
+# Scan shift through every chain of the routed netlist (SCAN_CHAINS or SCAN_NETLIST of a bad copy shows a failure)
+SCAN_NETLIST ?= $(OUT)/final/$(DESIGN).v
+SCAN_CHAINS ?= $(OUT)/scan_chains.txt
+SCAN_LENGTHS := $(SIM_DIR)/scan_lengths.f
+.PHONY: check-scan
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan_flush_tb.sv
+	@mkdir -p $(SIM_DIR)
+	awk '/^chain / { if (match($$5, /\[[0-9]+\]/)) printf "+scan_length_%s=%s\n", substr($$5, RSTART + 1, RLENGTH - 2), $$4 }' \
+		$(SCAN_CHAINS) > $(SCAN_LENGTHS)
+	@test "$$(wc -l < $(SCAN_LENGTHS))" -eq 8 || { echo "check-scan: $(SCAN_CHAINS) does not list 8 chains"; exit 1; }
+	@echo "check-scan: lengths from $(SCAN_CHAINS): $$(tr '\n' ' ' < $(SCAN_LENGTHS))"
+	$(SIM) sim --top scan_flush_tb --timescale 1ns/1ps --seed $(SIM_SEED) --threads 1 -nospecify +define+FUNCTIONAL \
+		$(CELL_MODELS) $(SRAM_MODELS) $< tb/scan_flush_tb.sv -f $(SCAN_LENGTHS) > $(SIM_DIR)/scan_flush.log 2>&1 \
+		|| { grep -E "^(scan_flush:|PASS|FAIL)|passed, .* failed|error|FATAL" $(SIM_DIR)/scan_flush.log | tail -40; exit 1; }
+	@grep -E "^(scan_flush: chain|PASS|FAIL)|passed, .* failed" $(SIM_DIR)/scan_flush.log
+	@grep -qE "^8 passed, 0 failed" $(SIM_DIR)/scan_flush.log
