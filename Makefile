@@ -69,7 +69,8 @@ test-floorplan: check-floorplan
 # Whole sign-off
 # Rebuilds every stage from the committed files, runs the sign-off command and
 # the project's own checks. A failing own check is reported as pending while
-# its key stands in signoff/pending.
+# its key stands in signoff/pending. The clock check writes the extracted
+# parasitics that the port timing reads, so it runs first.
 own_check = if $(MAKE) --no-print-directory $(1); then echo "own check $(1): pass"; \
 	elif grep -qE '^$(1)[[:space:]]' signoff/pending 2>/dev/null; then echo "own check $(1): FAIL, listed as pending"; \
 	else echo "own check $(1): FAIL"; exit 1; fi
@@ -83,3 +84,6 @@ own-checks:
 	@$(call own_check,check-floorplan)
 	@$(call own_check,check-clock)
 	@$(call own_check,check-tm2)
+	@$(call own_check,port-timing)
+	@$(call own_check,check-scan)
+	@$(call own_check,check-xprop)

@@ -112,3 +112,14 @@ check-clock: $(FINAL)/$(DESIGN).def
 
 check-tm2: $(FINAL)/$(DESIGN).gds
 	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $< --top $(DESIGN)
+
+# Port timing against the budgets of both revisions
+PORT_TIMING_INPUTS := $(OUT)/5_route.odb $(FINAL)/$(DESIGN).spef $(LAYOUT_CONSTRAINTS) \
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/port_timing.tcl
+.PHONY: port-timing
+port-timing: $(PORT_TIMING_INPUTS)
+	@mkdir -p $(OUT)/logs
+	$(LAYOUT_ENV) TIMING_DB=$(OUT)/5_route.odb TIMING_SPEF=$(FINAL)/$(DESIGN).spef \
+		$(PNR_RUN) $(FLOW_DIR)/port_timing.tcl > $(OUT)/logs/port_timing.log 2>&1 \
+		|| { grep "^port_timing:" $(OUT)/logs/port_timing.log; tail -5 $(OUT)/logs/port_timing.log; exit 1; }
+	@grep "^port_timing:" $(OUT)/logs/port_timing.log
