@@ -5,7 +5,8 @@ One row for each run that decided something. Setup figures are at the slow
 corner (1.08 V, 125 C) with 5% derate and the specification's uncertainty;
 hold is at the fast corner. Placement figures use placement parasitics,
 routed figures extracted ones. A dash marks a figure that the run did not
-produce.
+produce. ``signoff.csv`` holds the main figures of the last recorded sign-off
+run and is written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +58,15 @@ produce.
      - 29,776
    * - `first-signoff <first-signoff.rst>`_ (17 nodes)
      - routed, whole sign-off
+     - +0.285 (sign-off)
+     - 0
+     - +0.089 (sign-off)
+     - 71 (global route, adjusted)
+     - 0
+     - 463,427
+     - 30,792
+   * - `signoff-pass <signoff-pass.rst>`_ (17 nodes, f923984)
+     - routed, SIGNOFF PASS
      - +0.285 (sign-off)
      - 0
      - +0.089 (sign-off)
