@@ -48,5 +48,11 @@ Excerpt of ``build/mangerite/reports/port_timing.rpt``::
     px_in_valid        in      2.856    2.095    3.570    1.381    0.302    0.302
     px_in_data[35]     in      2.856    3.328    3.570    2.614    0.189    0.189
 
+A clean checkout of commit c94d7e4 was then rebuilt with
+``make signoff THREADS=6``: synthesis, the layout flow, the GDS merge, the
+whole sign-off and the own checks. It gave a DEF and a GDS with the same
+SHA-256 as above, ``SIGNOFF PASS`` (29 passed, with the record check passing
+18 of 18 against ``runs/signoff.csv``) and every own check passing.
+
 Not checked: DRC with the kit's extra rules, and the IR drop with the top
 level's own feed points.
