@@ -128,3 +128,7 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan_flush_tb.sv
 		|| { grep -E "^(scan_flush:|PASS|FAIL)|passed, .* failed|error|FATAL" $(SIM_DIR)/scan_flush.log | tail -40; exit 1; }
 	@grep -E "^(scan_flush: chain|PASS|FAIL)|passed, .* failed" $(SIM_DIR)/scan_flush.log
 	@grep -qE "^8 passed, 0 failed" $(SIM_DIR)/scan_flush.log
+
+# Tool-neutral name of the equivalence check
+.PHONY: equivalence
+equivalence: eqcheck
