@@ -59,7 +59,7 @@ test-function:
 test-flow: check-place
 
 test-equivalence: $(OUT)/3_place.v
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(OUT)/3_place.v
+	$(MAKE) --no-print-directory equivalence NETLIST=$(OUT)/3_place.v
 
 test-early: $(OUT)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early

@@ -25,7 +25,7 @@ unit's row blend (E12 to E13, -0.389 ns) and in the curve product (E1 to E2,
 SRAM address paths +2.97 ns, close to the plan's budgets. One net, the loader's
 bit mask, fans out to 260 macro pins and was left to placement.
 
-The netlist was proved equivalent to the RTL (eqcheck, exit 0, 15 s). The
+The netlist was proved equivalent to the RTL (exit 0, 15 s). The
 same check was seen to fail on a copy with one gate changed, where it named
 the gate and ended without an answer after 8 minutes, which the flow treats
 as a failure.
