@@ -1,24 +1,16 @@
-include = "signoff/mangerite.limits.toml"
+include = ["signoff/mangerite-$variant.toml", "signoff/mangerite.limits.toml"]
+name = "mangerite-$variant"
 design = "design.json"
 
-[files]
-synth = "build/mangerite/synth/mangerite.v"
-def = "build/mangerite/final/mangerite.def"
-gds = "build/mangerite/final/mangerite.gds"
+# Revision A ships on today's pin plan; revision B is its ECO (-D variant=revb)
+[vars]
+variant = "reva"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mangerite_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mangerite_shift.sdc"]
 
 # Scan chains stitched at placement
 [[inserted]]
