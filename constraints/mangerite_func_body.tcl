@@ -22,6 +22,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Transition limits
+# Clock pins are held to the third slew point of the cell tables, and data
+# pins to the top of the SRAM input-slew tables at the slow corner. The SRAM
+# pins keep their own library limits at the other corners.
+set_max_transition 0.17 -clock_path [all_clocks]
+set_max_transition 0.59 [current_design]
+
 # Test controls
 # Hold scan shift off, as functional operation keeps scan_en low.
 set_case_analysis 0 [get_ports scan_en]

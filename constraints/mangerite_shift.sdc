@@ -13,6 +13,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Transition limits
+# Clock pins are held to the third slew point of the cell tables, and data
+# pins to the top of the SRAM input-slew tables at the slow corner. The SRAM
+# pins keep their own library limits at the other corners.
+set_max_transition 0.17 -clock_path [all_clocks]
+set_max_transition 0.59 [current_design]
+
 # Test controls
 # Hold scan_en high, as the tester keeps every chain shifting in this mode.
 set_case_analysis 1 [get_ports scan_en]

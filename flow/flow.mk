@@ -15,12 +15,12 @@ FLOORPLAN_INPUTS := $(NETLIST_SYNTH) $(LAYOUT_CONSTRAINTS) tools/tools.mk \
 	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/$(DESIGN)_reva.pins \
 	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl $(wildcard tools/hooks/floorplan.tcl)
 PLACE_INPUTS := $(OUT)/2_floorplan.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
-	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(wildcard tools/hooks/place.tcl)
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/spares.tcl $(wildcard tools/hooks/place.tcl)
 
 CTS_INPUTS := $(OUT)/3_place.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
 	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/clock.tcl $(wildcard tools/hooks/cts.tcl)
 ROUTE_INPUTS := $(OUT)/4_cts.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
-	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(wildcard tools/hooks/route.tcl)
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/markers.tcl $(wildcard tools/hooks/route.tcl)
 FINAL := $(OUT)/final
 
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
@@ -63,14 +63,45 @@ $(OUT)/4_cts.odb: $(call stamp,cts,$(CTS_INPUTS))
 	@grep -E "^clock:|^Design area" $(OUT)/logs/4_cts.log
 
 # Global route, repair, antennas, detailed route and fill
-$(OUT)/5_route.odb: $(call stamp,route,$(ROUTE_INPUTS))
+$(OUT)/5_2_route.odb: $(call stamp,route,$(ROUTE_INPUTS))
 	@mkdir -p $(OUT)/logs
 	@echo "route: $(DESIGN) at $(THREADS) threads"
 	$(LAYOUT_ENV) $(PNR_RUN) $(FLOW_DIR)/route.tcl > $(OUT)/logs/5_route.log 2>&1 \
 		|| { tail -30 $(OUT)/logs/5_route.log; exit 1; }
 	@grep -E "^route:|^Design area" $(OUT)/logs/5_route.log
 
-$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(OUT)/5_route.odb ;
+$(OUT)/5_2_route.spef $(OUT)/5_2_route.def $(OUT)/5_2_route.v: $(OUT)/5_2_route.odb ;
+
+# Slew fix on the routed wires
+# Each round lists the drivers of the nets whose extracted slew lies within
+# 15% of a limit, sizes them up and routes their nets again, until the check
+# lists none. The check runs in the open timer, whose delay calculation
+# matches sign-off's on long nets.
+FIX_ROUNDS := 3
+OPEN_RUN := openroad -no_init -exit
+FIX_INPUTS := $(OUT)/5_2_route.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/slew_check.tcl $(FLOW_DIR)/markers.tcl
+$(OUT)/5_route.odb: $(call stamp,fix,$(FIX_INPUTS))
+	@mkdir -p $(OUT)/logs $(FINAL)
+	@echo "fix: $(DESIGN) at $(THREADS) threads, up to $(FIX_ROUNDS) rounds"
+	@rm -f $(OUT)/5_3_fix_* $(OUT)/5_2_route.drivers
+	input=$(OUT)/5_2_route; for round in $$(seq 1 $$(($(FIX_ROUNDS) + 1))); do \
+		SLEW_DEF=$$input.def SLEW_DRIVERS=$$input.drivers $(OPEN_RUN) $(FLOW_DIR)/slew_check.tcl \
+			> $(OUT)/logs/5_slew_check_$$round.log 2>&1 || { tail -30 $(OUT)/logs/5_slew_check_$$round.log; exit 1; }; \
+		grep "^slew_check:" $(OUT)/logs/5_slew_check_$$round.log; \
+		if [ ! -s $$input.drivers ]; then break; fi; \
+		if [ $$round -gt $(FIX_ROUNDS) ]; then echo "fix: drivers left after $(FIX_ROUNDS) rounds"; break; fi; \
+		output=$(OUT)/5_3_fix_$$round; \
+		FIX_IN=$$input FIX_OUT=$$output FIX_DRIVERS=$$input.drivers $(LAYOUT_ENV) $(PNR_RUN) $(FLOW_DIR)/fix.tcl \
+			> $(OUT)/logs/5_fix_$$round.log 2>&1 || { tail -30 $(OUT)/logs/5_fix_$$round.log; exit 1; }; \
+		grep -E "^fix:|^Design area" $(OUT)/logs/5_fix_$$round.log; \
+		input=$$output; \
+		if grep -qE "^fix: no cell resized" $(OUT)/logs/5_fix_$$round.log; then break; fi; \
+	done; \
+	cp $$input.def $(FINAL)/$(DESIGN).def; cp $$input.v $(FINAL)/$(DESIGN).v; \
+	cp $$input.spef $(OUT)/5_route.spef; cp $$input.odb $@
+
+$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(OUT)/5_route.spef: $(OUT)/5_route.odb ;
 
 # Merged layout and its picture
 $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/merge_gds.py
@@ -84,6 +115,7 @@ $(BUILD)/stamps/floorplan.md5: $(NETLIST_SYNTH)
 $(BUILD)/stamps/place.md5: $(OUT)/2_floorplan.odb
 $(BUILD)/stamps/cts.md5: $(OUT)/3_place.odb
 $(BUILD)/stamps/route.md5: $(OUT)/4_cts.odb
+$(BUILD)/stamps/fix.md5: $(OUT)/5_2_route.odb
 
 # Checks of the placed design
 check-place: $(OUT)/3_place.odb

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -73,6 +74,25 @@ def main():
     print(f"merge_gds: {cells} cell instances of {len(placed)} masters, {vias} via instances")
     if missing:
         sys.exit(f"merge_gds: {len(missing)} masters have no layout: {', '.join(missing[:10])}")
+
+    # Draw the boundary as the die area's outline
+    # The DEF reader draws the bounding box of the die, which would cover the
+    # notch of an L, so the boundary is replaced by the DIEAREA polygon.
+    with open(args.def_file) as handle:
+        text = handle.read()
+    match = re.search(r"^DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text, re.M)
+    units_match = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    if not match or not units_match:
+        sys.exit(f"merge_gds: no DIEAREA or no distance units in {args.def_file}")
+    corners = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(1))]
+    if len(corners) == 2:
+        (x0, y0), (x1, y1) = corners
+        corners = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
+    units = 1.0 / (int(units_match.group(1)) * layout.dbu)
+    boundary = layout.layer(189, 4)
+    top.shapes(boundary).clear()
+    top.shapes(boundary).insert(db.Polygon([db.Point(round(x * units), round(y * units)) for x, y in corners]))
+    print(f"merge_gds: boundary drawn as a polygon of {len(corners)} corners")
 
     # Count the pin shapes and labels of the ports
     pins = 0

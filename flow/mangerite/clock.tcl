@@ -73,7 +73,15 @@ puts "clock: [llength $srams] SRAM clock pins taken off px_clk"
 # Liberty allows a fanout of 8, so leaf clusters hold 8 sinks at most.
 set cluster_size 8
 if {![info exists tree_options]} { set tree_options {} }
-clock_tree_synthesis -sink_clustering_size $cluster_size {*}$tree_options
+# The weakest buffer is left out, because the builder used it to balance
+# branches and its long wires broke the clock transition limit after routing.
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -sink_clustering_size $cluster_size -buf_list $tree_buffers {*}$tree_options
+
+# Buffer long clock wires
+# The tree builder leaves some wires between levels long enough to break the
+# clock-path transition limit of the constraints at the slow corner.
+repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $report_dir/cts.rpt
@@ -83,10 +91,10 @@ report_cts -out_file $report_dir/cts.rpt
 # 0.3 ns ahead of them. It joins the net that feeds the capture clock gate, so
 # that both share the tree up to there, through a chain of buffers beside the
 # gate that stands in for the gate and its subtree. Buffers are added at the
-# pin until the arrival lies in the window at both corners, 0.05 ns inside it
-# at the slow corner to leave room for routing and repair.
+# pin until the arrival lies in the window at both corners, 0.08 ns inside it
+# at the slow corner, because routing moved leads by up to 0.05 ns.
 set lead_max 0.30
-set lead_margin 0.05
+set lead_margin 0.08
 set chain_cell sg13g2_buf_2
 set chain_limit 8
 set fh [open $report_dir/cts_sram_clocks.rpt w]

@@ -195,6 +195,18 @@ if {$slew_limit eq ""} {
   }
 }
 
+# Judge the data slew against its limits
+# The timer reports the pin with the least slew slack at each corner, against
+# the constraints' data limit or a tighter library limit of the pin.
+foreach corner {slow typ fast} {
+  with_output_to_variable text [list report_check_types -max_slew -scene $corner -digits 4]
+  if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> pin limit slew slack status]} {
+    error "clock_check: no slew check read at $corner"
+  }
+  judge [expr {$status eq "MET"}] [format "%-5s %-4s least slew slack %.3f ns at %s, slew %.3f ns against %.3f ns" \
+    $mode $corner $slack $pin $slew $limit]
+}
+
 # Verdict
 close $results
 puts "$passed passed, $failed failed"

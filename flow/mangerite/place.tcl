@@ -69,6 +69,25 @@ foreach flop $capture_flops { $flop setPlacementStatus PLACED }
 scan_stitch $block $out_dir/scan_chains.txt $scan_stripe_height $scan_chains_px $scan_chains_hclk
 write_db $out_dir/3_1_global_place.odb
 
+# Add the spare cells
+# The gates and ties are kept from every repair. The flops are left free,
+# because the tree builder stops on a kept sink.
+source flow/mangerite/spares.tcl
+set spare_cells {}
+set spare_centres [spare_group_centres $block $spare_pitch $spare_reach]
+set group 0
+foreach centre $spare_centres {
+  add_spare_group $block $group $centre $spare_mix
+  incr group
+}
+set spare_kept {}
+foreach inst $spare_cells {
+  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} { lappend spare_kept [$inst getName] }
+}
+set_dont_touch [get_cells $spare_kept]
+set_dont_touch [get_nets spare_*]
+puts "place: [llength $spare_centres] spare groups, [llength $spare_cells] spare and tie cells"
+
 # Repair slew, load and fanout
 # The functional constraints hold the test controls by case analysis, and a
 # repair leaves such nets alone. The hold is lifted for the repair so that
@@ -87,9 +106,12 @@ estimate_parasitics -placement
 repair_timing -setup
 
 # Legalize
+# The capture flops are fixed again afterwards, because a later setup repair
+# would otherwise move them towards their loads and stretch the SRAM read path.
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach flop $capture_flops { $flop setPlacementStatus FIRM }
 global_connect
 puts "place: placement and repair took [expr {[clock seconds] - $place_start}] s"
 

@@ -55,12 +55,20 @@ report_stage "global route"
 # Hold is repaired with scan_en free, so that the chain hops between leaves
 # are padded too, with 0.1 ns in hand for the SRAM inputs at the fast corner.
 set hold_margin 0.10
+# The scan enable is freed for the slew repairs too, since its tree reaches
+# every flop and clock gate, and slew is repaired again after hold buffers.
+# The repairs keep 30% of the slew limit in hand, because the sign-off
+# extraction read up to 34% more slew than the global routes on a few nets.
+set slew_margin 30
 global_route -start_incremental
-repair_design
-repair_timing -setup
 set test_controls [get_ports {scan_en}]
 unset_case_analysis $test_controls
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 $test_controls
+repair_timing -setup
+unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 $test_controls
 detailed_placement
 check_placement -verbose
@@ -92,7 +100,9 @@ if {$setup_slack < $start_limit || $hold_slack < $start_limit} {
 write_db $out_dir/5_1_global_route.odb
 
 # Route in detail
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal1 \
+# Metal1 serves pin access alone, because long runs on it left a few nets
+# with twice the slew that the global routes gave.
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $signal_layer_min \
   -top_routing_layer $signal_layer_max -droute_end_iter 64 -verbose 1
 
 # Fill the rows
@@ -102,57 +112,36 @@ global_connect
 check_placement -verbose
 
 # Count the router markers
-# The layout is checked again with the fill in place. The router takes the
-# notch for an obstruction and marks every pin on its edges as a short with
-# it, 2 nm wide on the edge itself. Those markers are counted apart, and any
-# other marker stops the stage.
-set inner_x [expr {$die_width - $notch_width}]
-set inner_y [expr {$die_height - $notch_height}]
+# The layout is checked again with the fill in place. Every pin on an inner
+# edge abuts the notch, which the database keeps as an obstruction on every
+# layer, so the check marks it as a short 2 nm wide across the edge. Exactly
+# one such marker is accepted for each of those pins, and any other marker
+# stops the stage.
+source flow/mangerite/markers.tcl
+set pin_widths {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} { dict set pin_widths [$layer getName] [expr {[$layer getWidth] / double($dbu)}] }
+}
+set outline [dict create die_width $die_width die_height $die_height notch_width $notch_width \
+  notch_height $notch_height dbu $dbu pin_widths $pin_widths]
 file delete $report_dir/route_check.rpt
 drt::check_drc -output_file $report_dir/route_check.rpt
-if {![file exists $report_dir/route_check.rpt]} { error "route: the router check wrote no report" }
-set fh [open $report_dir/route_check.rpt]
-set text [read $fh]
-close $fh
-set notch_markers 0
-set other_markers {}
-foreach {- kind sources x0 y0 x1 y1 layer} [regexp -all -inline \
-    {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-  set on_east [expr {abs($x0 - $inner_x) < 0.01 && abs($x1 - $inner_x) < 0.01 && $y0 >= $inner_y}]
-  set on_north [expr {abs($y0 - $inner_y) < 0.01 && abs($y1 - $inner_y) < 0.01 && $x0 >= $inner_x}]
-  if {$kind eq "Short" && [regexp {^net:\S+ obstruction:$} [string trim $sources]] && ($on_east || $on_north)} {
-    incr notch_markers
-  } else {
-    lappend other_markers "$kind $sources on $layer"
-  }
-}
-set marker_count [regexp -all {violation type:} $text]
-puts "route: $marker_count router markers, $notch_markers of them pins against the notch edge"
-if {[llength $other_markers] != $marker_count - $notch_markers} { error "route: unread lines in $report_dir/route_check.rpt" }
-if {[llength $other_markers]} {
-  foreach marker [lrange $other_markers 0 19] { puts "route:   $marker" }
-  error "route: the detailed route left [llength $other_markers] violations, see $report_dir/route_check.rpt"
-}
+set marker_counts [count_pin_markers $report_dir/route_check.rpt $pin_file $outline]
+puts "route: router markers by edge and kind: [join $marker_counts {, }]"
 
 # Save
-# The database and the DEF are written ahead of extraction, which drops the
-# router's patches.
-file mkdir $out_dir/final
-write_db $out_dir/5_route.odb
-write_def $out_dir/final/$design.def
-write_verilog $out_dir/final/$design.v
+# The database is written ahead of extraction, which drops the router's
+# patches. The slew fix reads both and writes the final layout.
+write_db $out_dir/5_2_route.odb
+write_def $out_dir/5_2_route.def
+write_verilog $out_dir/5_2_route.v
 report_design_area
 
 # Time the routed layout
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_route.spef
-read_spef $out_dir/5_route.spef
+write_spef $out_dir/5_2_route.spef
+read_spef $out_dir/5_2_route.spef
 report_stage "routed"
-foreach clock {px_clk hclk} {
-  report_checks -path_group $clock -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $report_dir/route_worst_paths_$clock.rpt
-}
-report_checks -scenes fast -path_delay min -group_path_count 10 -digits 3 > $report_dir/route_hold_paths.rpt
 report_wire_length -summary -detailed_route
 
 # Time the revision B pixel budgets on the routed layout

@@ -41,6 +41,13 @@ set output_corner_size 120.0
 set eco_band_width 20.0
 set eco_band_length 200.0
 
+# Spare cells
+# Groups of eight spares, each within reach of every point of the standard
+# cell area, for about 1% of the cells.
+set spare_pitch 200.0
+set spare_reach 140.0
+set spare_mix {sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_nand2_2 1 sg13g2_nor2_2 1 sg13g2_mux2_2 1 sg13g2_sdfrbpq_1 1}
+
 # Routing
 set signal_layer_min Metal2
 set signal_layer_max Metal5
