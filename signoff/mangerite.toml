@@ -19,9 +19,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the scan outputs low, and the layout stitches the chains between the scan ports after the first placement"
 
-# Power from the functional workload
+# Power over the steady streaming window of the functional workload
 [power]
 mode = "func"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 
 # Main rule decks only, as for a release of a block over 10,000 cells
 [decks]
