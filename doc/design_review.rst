@@ -6,8 +6,10 @@ readers who had no part in it, who worked concrete cases through it and
 reported only faults that they could show. A second reading added the cases
 S1 to S3. Each fault below changed the plan as its fix says, and no
 requirement was eased. The last column names the test or run that covers the
-case. Where it names a bench run, the run is listed in the testbench section
-of the README with its present status.
+case. A bench run is named after its plusargs in ``design.json`` (for
+example ``test=stalls,seed=1``), and the testbench section of the README
+gives its present status. The model cases of ``tests/cases`` are streamed
+through table set A, which has identity curves.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +27,9 @@ of the README with its present status.
        intake for ever.
      - The registered stall is set only while the output head holds inks
        that were not taken, so an empty output never stalls.
-     - bench runs ``stalls`` (a sink that raises ready only after valid, from
-       reset and mid-page)
+     - bench runs ``test=stalls,seed=1`` and ``test=stalls,seed=2`` (a sink
+       that raises ready only after valid from reset, then random stalls and
+       bubbles mid-page)
    * - R2
      - high
      - Software cleared REQ and issued a table write in the next transfer.
@@ -37,8 +40,9 @@ of the README with its present status.
        the synchronized grant. The grant drops only with the handshake idle,
        and an ungranted access reaching the pixel side gets an error
        acknowledge.
-     - bench run ``ahb_errors`` (REQ cleared with a table access in the next
-       transfer, quick REQ toggling)
+     - bench run ``test=ahb`` (REQ cleared with a table write or read in the
+       next transfer and behind an access in flight, REQ toggled quickly and
+       dropped for one cycle while pixels flow)
    * - R3
      - high
      - A synchronizer on ``hresetn`` held the slave in reset two cycles after
@@ -46,8 +50,12 @@ of the README with its present status.
        OKAY.
      - ``hresetn`` is used directly, since the system releases it on
        ``hclk``, and its recovery and removal are timed.
-     - bench run ``resets`` (write in the first cycle after release, then a
-       read-back); recovery and removal in the timing runs
+     - bench run ``test=ahb`` (CTRL written in the first cycle after
+       ``hresetn`` rises, then read back); bench runs
+       ``test=reset_h,seed=4,verilator+rand+reset+2`` and
+       ``test=reset_both,seed=5,verilator+rand+reset+2`` (INFO read and REQ
+       written in the first cycle after every fabric reset); recovery and
+       removal in the timing runs
    * - R4
      - high
      - A reset during a table write cleared the held address and data inside
@@ -56,31 +64,38 @@ of the README with its present status.
      - Held address, data and mask registers have no reset and are copied
        when the request arrives. The flops that drive the macro enables, the
        load-mux selects and the curve write enables take a synchronous reset.
-     - bench run ``resets`` (each reset at random offsets in each phase of a
-       table write, then every word read back)
+     - bench runs ``test=reset_px,seed=3,verilator+rand+reset+2``,
+       ``test=reset_h,seed=4,verilator+rand+reset+2`` and
+       ``test=reset_both,seed=5,verilator+rand+reset+2`` (30 resets at random
+       offsets across every cycle of a table write, then every word read
+       back)
    * - R5
      - medium
      - Ink 100.5 at limit 1023 was scaled by 1023/1024 to 100.40 and rounded
        to 100, where the unscaled ink rounds to 101.
      - The limit scales by (limit + 1)/1024, so 1023 is unity and 0 gives 0.
-     - model self-test; bench run ``corners`` (limit 1023 and 0 with half-code
-       inks)
+     - model self-test; bench run ``test=workload`` (streams every case
+       pixel and compares its inks with the model, among them pixels 154 to
+       193 of ``tests/cases/pixels.hex``, counted from 0, at limit 1023 with
+       an ink at exactly half a code, and pixels 194 to 217 at limit 0)
    * - R6
      - medium
      - The all-ones input never reached the last node of the grids, so paper
        white took ink from a light-ink node.
      - The grids index with x + x[MSB] and the last cell takes a fraction of
        1.0. Curve nodes are 13 bits and the curve output is clamped to 4095.
-     - model self-test; bench run ``corners`` (all-ones and all-zeros pixels,
-       identity curves, a zero-ink white node)
+     - model self-test; bench run ``test=workload`` (streams the all-ones
+       pixel, pixels 1 and 9 of ``tests/cases/pixels.hex``, and the
+       all-zeros pixel, pixels 0 and 2, through identity curves, and expects
+       no ink from the zero-ink white node)
    * - R7
      - medium
      - The request arrived in the cycle of a first-in-line pixel. The stop
        used the line state before that transfer, so one pixel used the old
        tables and the rest of the line the new ones.
      - The stop uses the line state including the current transfer.
-     - bench run ``reload`` (first-in-line pixel in the cycle the request is
-       seen)
+     - bench run ``test=reload`` (lines started at 12 offsets after REQ is
+       written, so that some start before the request is seen and some after)
    * - R8
      - medium
      - The cell estimate left out tie cells and half the clock buffers and
@@ -95,13 +110,16 @@ of the README with its present status.
        an ``A_CLK`` 0.4 ns after its capture flops leaves about 0.2 ns.
      - Each macro's ``A_CLK`` arrives no later than its capture flops and at
        most 0.3 ns ahead, checked by the clock script at every corner.
-     - clock script after the tree (not yet built)
+     - clock check after the tree (``make check-clock``), recorded in
+       ``runs/signoff-pass.rst``
    * - R10
      - low
      - Capture registers enabled only by a moving pixel returned the previous
        pixel's word on a loader read-back.
      - The capture registers are also enabled by a loader read.
-     - bench run ``readback`` (every word of every bank, both halves)
+     - bench run ``test=tables`` (every node and both halves of every word
+       read back, and a sample of 256 read back after pixels have used the
+       tables)
    * - S1
      - high
      - The asynchronous assertion of the pixel reset reached the D inputs of
@@ -114,7 +132,9 @@ of the README with its present status.
        with the asynchronous assertion except toward idle. Static timing then
        covers every path into them.
      - timing runs (all paths into the write controls are synchronous);
-       bench run ``resets``
+       bench runs ``test=reset_px,seed=3,verilator+rand+reset+2`` and
+       ``test=reset_both,seed=5,verilator+rand+reset+2`` (pixel resets inside
+       table writes)
    * - S2
      - high
      - A pixel reset during a table load cleared the request synchronizer, so
@@ -123,8 +143,10 @@ of the README with its present status.
      - The request synchronizer has no reset, and ``px_in_ready`` stays low
        for at least 4 cycles after the reset is released, so a set REQ stops
        intake before any pixel is taken.
-     - bench run ``resets`` (pixel reset with REQ set, no pixel taken before
-       the grant returns)
+     - bench runs ``test=reset_px,seed=3,verilator+rand+reset+2`` and
+       ``test=reset_both,seed=5,verilator+rand+reset+2`` (pixel resets with
+       REQ set, and the testbench fails any pixel taken before the grant
+       returns)
    * - S3
      - medium
      - The curves' rule for the all-ones input contradicted the rule that an
@@ -132,3 +154,85 @@ of the README with its present status.
      - Curves index with x itself, so input 4095 lies one code below the last
        node. The all-ones rule holds for the 3D and split grids only.
      - model self-test (an inverting curve maps 4095 to 1)
+
+Revision B and hand-off
+-----------------------
+
+When revision A had passed sign-off, the plan's sections on the revision B
+design-in and on closure and hand-off were read again, with cases worked
+through the plan and the landed project. The cases B1 to B5 come from the
+design review of the architecture plan, section Revision B and hand-off plan.
+Each changed the plan as its fix says, and no requirement was eased. A case
+counts as covered only once the record named for it in runs/ shows the run
+passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - The sign-off power of 9.31 mW (``runs/signoff-pass.rst``) is an
+       average over the whole workload run, which is mostly the table load.
+       While pixels stream, every pixel reads all eight macros, and at the
+       datasheet's read energy (about 50 pJ for a 256x64 macro and 38 pJ for
+       a 256x48 one) the macros alone draw about 49 mW at 140 MHz.
+       The power and IR drop figures were therefore taken at about a fifth
+       of the streaming current.
+     - The workload run prints the start and end of its streaming window as
+       FIGURE lines, and the power check of sign-off takes its ``from_ns`` and
+       ``to_ns`` from them.
+     - power and IR checks of the revision A sign-off run with the streaming
+       window, with the macro power compared against the datasheet's read
+       energy (``runs/power-window.rst``)
+   * - B2
+     - medium
+     - The ECO may take its buffers from spare cells, but the signed-off
+       revision A layout has none, and its database is the frozen start of
+       the ECO.
+     - Spare cells are placed in revision A during its closure, and
+       revision A passes sign-off again before the ECO takes its start
+       database.
+     - revision A sign-off with spare cells (``runs/closure-reva.rst``); the
+       ``[frozen]`` start of revision B in ``signoff/mangerite-revb.toml``
+   * - B3
+     - medium
+     - The bands kept free at the inner corner are hard placement blockages,
+       and the floorplan check fails any cell inside them, so a buffer that
+       the ECO puts there is either moved out or fails the check. The plan
+       also let pins run 250 um east of the corner along a north band only
+       200 um long.
+     - Pins stay within the 200 um band. The ECO lifts a band only for the
+       buffers that it places there, and the revision B floorplan check
+       admits only those cells, by name.
+     - revision B floorplan check (``make check-floorplan-revb``); ECO
+       record ``runs/revb-eco.rst``
+   * - B4
+     - medium
+     - The router reports a 2 nm short at every ink-out pin where it touches
+       the notch edge. Revision B's pins on the north-facing inner edge are
+       drawn the same way, so neither revision can meet a rule of no marker
+       at all.
+     - The markers are explained once from the DRC and sign-off routing
+       results at their places, and counted exactly by place and kind for
+       both revisions. A real fault among them is fixed.
+     - marker count by place and kind in the route stage
+       (``flow/mangerite/markers.tcl``); record ``runs/router-markers.rst``
+   * - B5
+     - medium
+     - A separate configuration for revision B would include no locked
+       limits under its name, so the lock check would not hold it to the
+       block's limits. A port entry ``px_*`` at 50% would also take in
+       ``px_rst_n``, which the constraints bound at 40%.
+     - Revision B is the ``revb`` variant of the block's one configuration,
+       with its own parts included ahead of the locked limits, and its 50%
+       entries name ``px_in_*`` and ``ink_out_*``. The revision B run must
+       fail on a fault that applies the 40% constraints.
+     - lock check run with ``-D variant=revb``; port items of the revision B
+       sign-off report; the ``[[fault]]`` entry with the 40% constraints in
+       ``signoff/mangerite-revb.toml``
