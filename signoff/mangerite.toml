@@ -1,10 +1,12 @@
-include = ["signoff/mangerite-$variant.toml", "signoff/mangerite.limits.toml"]
+include = ["signoff/mangerite-$variant.toml", "signoff/mangerite.limits.toml", "signoff/decks-$decks.toml"]
 name = "mangerite-$variant"
 design = "design.json"
 
-# Revision A ships on today's pin plan; revision B is its ECO (-D variant=revb)
+# Revision A ships on today's pin plan; revision B is its ECO (-D variant=revb).
+# The kit's extra rule decks run with -D decks=extra.
 [vars]
 variant = "reva"
+decks = "main"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -24,10 +26,6 @@ reason = "the RTL ties the scan outputs low, and the layout stitches the chains 
 mode = "func"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
-
-# Main rule decks only, as for a release of a block over 10,000 cells
-[decks]
-extra_rules = false
 
 # Clock domain crossings
 [[crossing]]

@@ -1,0 +1,112 @@
+# Hand-off views
+# The views of a revision are made from its routed database and final files as
+# they stand, and no layout stage is started from here. VIEWS_SOURCE names
+# another folder that holds 5_route.odb and final/, such as a copy.
+
+VIEW_REVISIONS ?= reva revb
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_DIR := $(BUILD)/views
+VIEWS_SOURCE_reva := $(BUILD)/$(DESIGN)
+VIEWS_SOURCE_revb := $(BUILD)/$(DESIGN)-revb
+VIEWS_FUNC_SDC_reva := constraints/$(DESIGN)_func.sdc
+VIEWS_FUNC_SDC_revb := constraints/$(DESIGN)_revb_func.sdc
+VIEWS_SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+VIEWS_SDC_BODY := constraints/$(DESIGN)_func_body.tcl
+
+# The platform has one set of extraction rules, at nominal RC, so the three
+# corners' SPEF files are extracted alike.
+VIEWS_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEWS_SCRIPTS := flow/views.mk $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_lef.tcl \
+	constraints/$(DESIGN)_views.sdc scripts/check_lef_notch.py $(FLOW_DIR)/setup.tcl
+NOTCH_CHECK = python3 scripts/check_lef_notch.py --settings $(FLOW_DIR)/setup.tcl --macro $(DESIGN)
+
+.PHONY: views check-lef-notch
+views: $(addprefix views-,$(VIEW_REVISIONS))
+check-lef-notch: $(addprefix check-lef-notch-,$(VIEW_REVISIONS))
+
+# Run one layout session at a time, each at THREADS threads
+.NOTPARALLEL: views views-reva views-revb
+
+# Rules of one revision
+# $(1) is the revision, $(2) its build folder of views, $(3) the folder that
+# holds its routed database and final files.
+define views_rules
+$(1)_constraints := $$(VIEWS_FUNC_SDC_$(1)) $$(VIEWS_SDC_BODY) $$(VIEWS_SHIFT_SDC)
+$(1)_pins := $$(FLOW_DIR)/$$(DESIGN)_$(1).pins
+$(1)_sources := $(3)/5_route.odb $(addprefix $(3)/final/$$(DESIGN).,def v gds)
+$(1)_large := $(addprefix $(2)/$$(DESIGN).,gds def v) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef)
+$(1)_libs := $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).lib)
+$(1)_small := $(2)/$$(DESIGN).lef $$($(1)_libs) $$(addprefix $(2)/constraints/,$$(notdir $$($(1)_constraints))) \
+	$(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256
+
+.PHONY: views-$(1) check-lef-notch-$(1) check-lef-notch-fault-$(1)
+views-$(1): $$($(1)_small)
+	rm -rf views/$(1)
+	@mkdir -p views/$(1)/constraints
+	cp $(2)/$$(DESIGN).lef $$($(1)_libs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256 views/$(1)/
+	cp $(2)/constraints/* views/$(1)/constraints/
+	@echo "views-$(1): small views copied to views/$(1), large views in $(2)"
+
+# Digest of the inputs, rewritten only when their content changes
+$(2)/inputs.md5: FORCE
+	@missing="$$(strip $$(foreach file,$$($(1)_sources) $$($(1)_constraints) $$($(1)_pins),$$(if $$(wildcard $$(file)),,$$(file))))"; \
+	if [ -n "$$$$missing" ]; then echo "views-$(1): missing $$$$missing"; exit 1; fi
+	@mkdir -p $$(@D)
+	@cat $$($(1)_sources) $$($(1)_constraints) $$($(1)_pins) $$(VIEWS_SCRIPTS) $$(VIEWS_RCX_RULES) | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views-$(1): inputs from $(3) changed"; fi
+
+# Copies of the final layout and netlist
+$(2)/$$(DESIGN).%: $(2)/inputs.md5
+	cp $(3)/final/$$(DESIGN).$$* $$@
+
+# SPEF and timing model of each corner, each corner in a session of its own
+$$($(1)_libs) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef) &: $(2)/inputs.md5
+	@for corner in $$(VIEW_CORNERS); do \
+		echo "views-$(1): timing views at $$$$corner, $$(THREADS) threads"; \
+		VIEWS_REV=$(1) VIEWS_CORNER=$$$$corner VIEWS_DB=$(3)/5_route.odb VIEWS_DIR=$(2) \
+		VIEWS_RCX_RULES=$$(VIEWS_RCX_RULES) VIEWS_BLOCK_SDC=$$(VIEWS_FUNC_SDC_$(1)) \
+			$$(PNR_RUN) $$(FLOW_DIR)/views.tcl > $(2)/views_$$$$corner.log 2>&1 \
+			|| { tail -20 $(2)/views_$$$$corner.log; exit 1; }; \
+		grep "^views:" $(2)/views_$$$$corner.log; \
+	done
+
+# Abstract with the notch free on every layer
+$(2)/$$(DESIGN).lef: $(2)/inputs.md5
+	@echo "views-$(1): abstract, $$(THREADS) threads"
+	VIEWS_REV=$(1) VIEWS_DB=$(3)/5_route.odb VIEWS_LEF=$$@ \
+		$$(PNR_RUN) $$(FLOW_DIR)/views_lef.tcl > $(2)/views_lef.log 2>&1 \
+		|| { tail -20 $(2)/views_lef.log; exit 1; }
+	@grep "^views_lef:" $(2)/views_lef.log
+	$$(NOTCH_CHECK) $$@
+
+# Block constraints and pin order
+$(2)/constraints/%: constraints/% $(2)/inputs.md5
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(2)/$$(notdir $$($(1)_pins)): $$($(1)_pins) $(2)/inputs.md5
+	cp $$< $$@
+
+# Digests of the large views
+$(2)/MANIFEST.sha256: $$($(1)_large)
+	cd $(2) && sha256sum $$(notdir $$^) > MANIFEST.sha256
+	@cat $$@
+
+# Notch check of the committed abstract (NOTCH_LEF checks another)
+check-lef-notch-$(1):
+	$$(NOTCH_CHECK) $$(or $$(NOTCH_LEF),views/$(1)/$$(DESIGN).lef)
+
+# The check must fail on a copy of the abstract with an obstruction planted in the notch
+check-lef-notch-fault-$(1):
+	@mkdir -p $(2)/faults
+	sed '/^  OBS/,/^  END/ s/^\(    LAYER Metal3 ;\)$$$$/\1\n      RECT  1500 900 1600 1000 ;/' \
+		views/$(1)/$$(DESIGN).lef > $(2)/faults/notch_obstruction.lef
+	@if $$(NOTCH_CHECK) $(2)/faults/notch_obstruction.lef > $(2)/faults/notch_obstruction.log; then \
+		cat $(2)/faults/notch_obstruction.log; echo "check-lef-notch-fault-$(1): the check passed a planted obstruction"; exit 1; fi
+	@cat $(2)/faults/notch_obstruction.log
+	@grep -q "OBS Metal3 RECT 1500 900 1600 1000 lies inside the notch" $(2)/faults/notch_obstruction.log \
+		|| { echo "check-lef-notch-fault-$(1): the planted obstruction is not listed"; exit 1; }
+	@echo "check-lef-notch-fault-$(1): the check failed on the planted obstruction, as it must"
+endef
+
+$(foreach revision,reva revb,$(eval $(call views_rules,$(revision),$(VIEWS_DIR)/$(revision),$(or $(VIEWS_SOURCE),$(VIEWS_SOURCE_$(revision))))))
