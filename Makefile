@@ -48,12 +48,15 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # equivalence of the placed netlist with the RTL and the early sign-off of
 # the placed layout. A failing own check passes only while its key stands in
 # signoff/pending.
-.PHONY: test test-model test-function test-flow test-equivalence test-early test-floorplan
-test: test-model test-function test-flow test-equivalence test-early test-floorplan
+.PHONY: test test-model test-markers test-function test-flow test-equivalence test-early test-floorplan
+test: test-model test-markers test-function test-flow test-equivalence test-early test-floorplan
 	@echo "test: every CI check passed"
 
 test-model:
 	python3 -m pytest -q model
+
+test-markers:
+	tclsh tests/markers/run.tcl
 
 test-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function

@@ -122,6 +122,40 @@ foreach net {VDD VSS} {
 }
 puts "checks: supply pins and grid checked"
 
+# Check the spare groups' reach
+# Every sampled point of the standard-cell area must lie within the reach of
+# the placement settings and 10 um of legalization from some spare group.
+source flow/mangerite/spares.tcl
+set groups {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> index]} { continue }
+  lassign [$inst getLocation] x y
+  dict lappend groups $index [list $x $y]
+}
+set centres {}
+dict for {index places} $groups {
+  set xs [lmap place $places { lindex $place 0 }]
+  set ys [lmap place $places { lindex $place 1 }]
+  lappend centres [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+# SPARE_REACH sets a shorter reach for a trial of the check.
+if {[info exists ::env(SPARE_REACH)]} { set spare_reach $::env(SPARE_REACH) }
+set spare_limit [expr {($spare_reach + 10.0) * $dbu}]
+set farthest 0.0
+set points [standard_cell_points $block [expr {round(10 * $dbu)}] 1 [expr {round($macro_halo * $dbu)}]]
+if {[llength $centres] == 0} { fail "no spare groups in the layout" }
+foreach point $points {
+  set distance [nearest_group $point $centres]
+  if {$distance > $farthest} { set farthest $distance }
+}
+if {$farthest > $spare_limit} {
+  fail [format "a point of the standard-cell area lies %.1f um from the nearest spare group, over %.1f um" \
+    [expr {$farthest / $dbu}] [expr {$spare_limit / $dbu}]]
+}
+puts [format "checks: %d spare groups, %d cells, farthest of %d points %.1f um from a group" \
+  [dict size $groups] [llength [concat {*}[dict values $groups]]] [llength $points] [expr {$farthest / $dbu}]]
+
 # Verdict
 if {[llength $failures]} {
   puts "checks: [llength $failures] failures on $load_db"
