@@ -37,6 +37,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/checks.mk
+include flow/paths.mk
 
 # Sign-off command
 SIGNOFF := signoff

@@ -1,17 +1,19 @@
 name,figure,value
 mangerite-reva,bench_latency_cycles,17
 mangerite-reva,bench_pixels_per_cycle,1
-mangerite-reva,cell_area_um2,463427
+mangerite-reva,bench_stream_end_ns,395181
+mangerite-reva,bench_stream_start_ns,324138
+mangerite-reva,cell_area_um2,491345
 mangerite-reva,core_area_um2,2.93621e+06
 mangerite-reva,die_area_um2,3.01414e+06
 mangerite-reva,excepted_endpoints,350
 mangerite-reva,exceptions,14
-mangerite-reva,hold_slack_ns,0.089399
+mangerite-reva,hold_slack_ns,0.046486
 mangerite-reva,max_delays_ns,34.14
 mangerite-reva,period_ns,7.14
-mangerite-reva,power_mw,9.30708
-mangerite-reva,setup_slack_ns,0.28483
-mangerite-reva,synth_cells,26296
+mangerite-reva,power_mw,99.2327
+mangerite-reva,setup_slack_ns,0.681406
+mangerite-reva,synth_cells,26376
 mangerite-reva,throughput_mpixel_s,140.056
 mangerite-reva,timed_endpoints,13620
-mangerite-reva,wire_length_um,2.10761e+06
+mangerite-reva,wire_length_um,2.15021e+06

@@ -1,4 +1,4 @@
-include = ["signoff/mangerite-$variant.toml", "signoff/mangerite.limits.toml", "signoff/decks-$decks.toml"]
+include = ["signoff/mangerite-$variant.toml", "signoff/mangerite.limits.toml", "signoff/decks-$decks.toml", "signoff/faults.toml"]
 name = "mangerite-$variant"
 design = "design.json"
 
