@@ -205,6 +205,70 @@ clock up to 0.3 ns early. An early macro clock also eases hold at the macro
 inputs (0.85 to 1.08 ns at the slow corner), which would otherwise need up to
 two delay cells on about 1,000 input pins.
 
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+Every mode's constraints set a clock-path limit of 0.17 ns and a data limit
+of 0.59 ns, which hold at every corner. Both come from the input-slew ranges
+of the kit's Liberty tables:
+
+=============================== =========================================== ==========
+Table                           Input-slew points (ns)                      Top (ns)
+=============================== =========================================== ==========
+standard cells, every corner    0.0186, 0.0966, 0.174, 0.3294, 0.6408,      2.5074
+                                1.263, 2.5074
+SRAM inputs, slow corner        0.008 to 0.5952 in 7 points                 0.5952
+SRAM inputs, typical corner     0.0056 to 0.476                             0.476
+SRAM inputs, fast corner        0.004 to 0.38                               0.38
+=============================== =========================================== ==========
+
+The data limit is the top of the SRAM input tables at the slow corner, where
+slews are largest, so no data pin reads a table beyond its range there, and
+standard-cell pins stay below the fifth table point (0.6408 ns), above which
+the points lie twice as far apart. At the typical and fast corners the SRAM
+pins keep their own library limits of 0.476 and 0.38 ns. The clock-path limit
+is the third table point (0.174 ns) rounded down, so clock pins stay in the
+finest part of the tables. At the typical corner it comes to about 0.13 ns,
+inside the sign-off bar of 150 ps on register clock pins.
+
+Spare cells
+-----------
+
+Revision A carries spare cells for later metal-only changes, in groups of
+eight: two ``sg13g2_inv_2``, one ``sg13g2_buf_2``, one ``sg13g2_buf_4``, one
+``sg13g2_nand2_2``, one ``sg13g2_nor2_2``, one ``sg13g2_mux2_2`` and one scan
+flop ``sg13g2_sdfrbpq_1``. Buffers and inverters serve the most common fixes
+(a long wire, a polarity), NAND and NOR build any small function, the
+multiplexer a changed select, and the flop a changed state. The flop is of
+the block's one flop type, with its scan inputs tied, so it stays out of the
+chains until a change stitches it in.
+
+Inputs are tied low and each flop's reset high, through tie cells that drive
+seven inputs at most (the library's fanout limit is 8), so a group has three
+tie cells. Outputs are unconnected. The flop's clock joins ``px_clk`` so that it
+is a sink of the tree. The gates and ties are kept from every repair, the
+flops are not, because the tree builder stops on a kept sink.
+
+Groups are placed after global placement, first on a 200 um grid, each pulled
+onto the nearest free point of the rows, then at every point of the rows that
+still lies more than 140 um from a group. On a square grid the farthest point
+lies 141 um from a corner, and legalization moves a group by a few microns,
+so every point of the standard-cell area lies within 150 um of a group. The
+placement check measures it (``make check-place``).
+
+======================================== ========
+Placed cells of revision A (routed)      Cells
+======================================== ========
+spare gates and flops (42 groups)        336
+spare tie cells                          126
+all other cells                          33,164
+all placed cells                         33,626
+======================================== ========
+
+The 336 spares are 1.0% of the placed cells. The sign-off checks of
+equivalence, structure and crossings pass with the spares in place, so none of
+them is listed for sign-off.
+
 Size and curve node count
 -------------------------
 

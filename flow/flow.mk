@@ -110,6 +110,15 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/merge_gds.py
 	DEF=$< PNG=$(OUT)/reports/final.png $(PICTURE_RUN) $(OUT)/reports/picture.tcl \
 		> $(OUT)/logs/6_picture.log 2>&1 || { tail -10 $(OUT)/logs/6_picture.log; exit 1; }
 
+# Picture of the routed layout for the documents
+PICTURE_PNG ?= doc/layout.png
+PICTURE_DEF ?= $(FINAL)/$(DESIGN).def
+.PHONY: picture
+picture:
+	DEF=$(PICTURE_DEF) PNG=$(PICTURE_PNG) RESOLUTION=2.44 $(PICTURE_RUN) $(FLOW_DIR)/picture.tcl > $(OUT)/logs/picture.log 2>&1 \
+		|| { tail -10 $(OUT)/logs/picture.log; exit 1; }
+	@echo "picture: $(PICTURE_PNG) from $(PICTURE_DEF)"
+
 # Order the stamps behind the stages that make their inputs
 $(BUILD)/stamps/floorplan.md5: $(NETLIST_SYNTH)
 $(BUILD)/stamps/place.md5: $(OUT)/2_floorplan.odb

@@ -74,3 +74,17 @@ run and is written by ``signoff run --record``.
      - 0
      - 463,427
      - 30,792
+   * - `closure-reva <closure-reva.rst>`_ (spares, transition limits, dc65656)
+     - routed, SIGNOFF PASS
+     - +0.681 (sign-off)
+     - 0
+     - +0.046 (sign-off)
+     - 346 (global route, adjusted)
+     - 0
+     - 491,345
+     - 33,626
+
+Other records: `router-markers <router-markers.rst>`_ (the router's markers at
+the ink-out pins), `power-window <power-window.rst>`_ (power over the
+streaming window) and `worst-paths-reva <worst-paths-reva.rst>`_ (the ten
+worst paths of each mode, generated).
