@@ -35,6 +35,7 @@ all: test
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/views.mk
 include flow/checks.mk
 include flow/paths.mk

@@ -22,6 +22,12 @@ class Results:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.skipped = 0
+
+    def skip(self, name, reason):
+        self.skipped += 1
+        print(f"SKIP {name}: {reason}")
+        sys.stdout.flush()
 
     def report(self, name, problems, detail=""):
         if problems:
@@ -206,6 +212,10 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is a routed layout, whose utilisation is reported but not held to the placement target")
+    parser.add_argument("--band-cells", nargs="*", default=[],
+                        help="cells that an ECO placed in the revision B bands, admitted there by name")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -256,9 +266,12 @@ def main():
     problems = [f"master {name} has no LEF" for name in unknown]
     if abs(utilisation - target) > tolerance:
         problems.append(f"utilisation {utilisation:.2f}% is outside {target} +- {tolerance}%")
-    results.report("utilisation", problems,
-                   f"{utilisation:.2f}% ({cells} cells, {cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros, "
-                   f"{core_area:.0f} um2 of core), target {target} +- {tolerance}%")
+    detail = (f"{utilisation:.2f}% ({cells} cells, {cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros, "
+              f"{core_area:.0f} um2 of core), target {target} +- {tolerance}%")
+    if args.routed and not unknown:
+        results.skip("utilisation", f"{detail} holds at the first placement, and this routed layout is only reported")
+    else:
+        results.report("utilisation", problems, detail)
 
     # Keep-outs
     notch = (inner_x, inner_y, width, height)
@@ -272,6 +285,8 @@ def main():
             x0, y0, x1, y1 = component_box(component, lef)
             halos.append((name, (x0 - halo, y0 - halo, x1 + halo, y1 + halo)))
     problems = []
+    admitted = set(args.band_cells)
+    in_bands = set()
     for name, component in components.items():
         if component["master"] not in lef or lef[component["master"]]["class"] == "BLOCK":
             continue
@@ -282,11 +297,17 @@ def main():
         if overlap(box, notch):
             problems.append(f"{name} lies in the notch")
         if any(overlap(box, band) for band in bands):
-            problems.append(f"{name} lies in the revision B band at the inner corner")
+            in_bands.add(name)
+            if name not in admitted:
+                problems.append(f"{name} lies in the revision B band at the inner corner")
         for macro, area in halos:
             if overlap(box, area):
                 problems.append(f"{name} lies in the halo of {macro}")
-    results.report("keep-outs", problems, f"notch, {len(bands)} inner-edge bands and {len(halos)} macro halos are free of cells")
+    problems += [f"admitted band cell {name} is not in a band" for name in sorted(admitted - in_bands)]
+    detail = f"notch, {len(bands)} inner-edge bands and {len(halos)} macro halos are free of cells"
+    if admitted:
+        detail += f", but for {len(admitted)} admitted band cells ({', '.join(sorted(admitted))})"
+    results.report("keep-outs", problems, detail)
 
     # Output corner
     reach = number(settings, "output_corner_size")
@@ -506,7 +527,9 @@ def main():
             net = pin_net.get((source[0], "A"))
         return False
 
-    scan_flops = {name for name, c in components.items() if SCAN_FLOP.match(c["master"])}
+    # Spare flops stay out of the chains until an ECO puts them to use
+    scan_flops = {name for name, c in components.items()
+                  if SCAN_FLOP.match(c["master"]) and not name.startswith("spare_")}
     plain = sorted(name for name, c in components.items() if PLAIN_FLOP.match(c["master"]))
     problems += [f"{name} ({components[name]['master']}) is no scan flop" for name in plain]
     expected_clocks = ["px_clk"] * int(number(settings, "scan_chains_px")) + ["hclk"] * int(number(settings, "scan_chains_hclk"))
@@ -559,7 +582,7 @@ def main():
     results.report("routing layers", problems,
                    f"signals on {layer_range[0]} to {layer_range[1]}, {sum(design['wire_layers'].values())} routed segments seen")
 
-    print(f"{results.passed} passed, {results.failed} failed")
+    print(f"{results.passed} passed, {results.failed} failed" + (f", {results.skipped} skipped" if results.skipped else ""))
     return 1 if results.failed else 0
 
 

@@ -5,6 +5,15 @@ set spef_file [expr {[info exists ::env(TIMING_SPEF)] ? $::env(TIMING_SPEF) : "b
 source flow/mangerite/setup.tcl
 set report_file $report_dir/port_timing.rpt
 
+# Take the revision whose budget must be met
+# Revision A's layout is judged at its own budget by default, and revision
+# B's layout at revision B's, with the other budget reported alongside.
+set judged [expr {[info exists ::env(PORT_REVISION)] ? $::env(PORT_REVISION) : "A"}]
+if {$judged ni {A B}} {
+  puts "port_timing: FAIL unknown revision '$judged'"
+  exit 1
+}
+
 foreach file [list $load_db $spef_file $sdc_file $revb_sdc_file] {
   if {![file exists $file]} {
     puts "port_timing: FAIL missing $file"
@@ -96,6 +105,16 @@ read_sdc $revb_sdc_file
 set share(B) [read_figure $revb_sdc_file {^set pixel_share ([0-9.]+)}]
 time_ports B
 
+# Hold revision B's constraints to its pixel budget
+# The architecture gives revision B 50% of the px_clk period outside the
+# block on every pixel port. Sign-off does not hold the revision B
+# constraints to it, so a layout judged at revision B checks it here.
+set revb_share 0.50
+if {$judged eq "B" && $share(B) < $revb_share} {
+  puts "port_timing: FAIL $revb_sdc_file gives the pixel ports $share(B) of the period outside, not $revb_share"
+  exit 1
+}
+
 # Write the table
 set failures 0
 set worst(A) ""
@@ -125,9 +144,9 @@ foreach entry $ports {
       set worst($revision) $value
       set worst_port($revision) $name
     }
-    if {$revision eq "A" && $value < 0} {
+    if {$revision eq $judged && $value < 0} {
       incr failures
-      puts "port_timing: FAIL $name setup slack $value under revision A"
+      puts "port_timing: FAIL $name setup slack $value under revision $revision"
     }
   }
   foreach revision {A B} {
@@ -165,4 +184,4 @@ if {$failures} {
   puts "port_timing: $failures failures"
   exit 1
 }
-puts "port_timing: every port meets revision A"
+puts "port_timing: every port meets revision $judged"

@@ -1,0 +1,60 @@
+# Revision B parts
+
+# Build folders
+# Revision B is judged in its own folder against revision A's final layout.
+# Either can be pointed at a copy with -D.
+[vars]
+revb_build = "build/mangerite-revb"
+revb_start = "build/mangerite/final/mangerite.def"
+
+# The ECO keeps revision A's synthesis, so the logic is compared with it
+[files]
+synth = "build/mangerite/synth/mangerite.v"
+def = "$revb_build/final/mangerite.def"
+gds = "$revb_build/final/mangerite.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mangerite_revb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mangerite_shift.sdc"]
+
+# Pixel in and ink out at the revision B budget
+# These bind ahead of the locked 40% entry for every other port, which still
+# holds px_rst_n and the scan ports.
+[[timing.port]]
+name = ["px_in_*", "ink_out_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+# ECO of the routed revision A layout
+# The ECO may hook spare buffers into the ink-out nets, which changes the
+# netlist but neither the logic nor the base layers, so the netlist is not
+# kept as such.
+[frozen]
+start = "$revb_start"
+keep = ["ports", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+except = ["ink_out_*"]
+reason = "the 52 ink-out pins move to the north-facing inner edge of the notch, and only their nets are routed again"
+
+# The revision A budget must fail revision B
+# The sign-off constraint check does not hold these constraints to the 50%
+# entries above (a 40% and a 90% entry both passed it), so the first fault
+# is listed as pending, and the port timing check, which fails revision B
+# constraints under 50%, catches the same fault in the second.
+[[fault]]
+name = "revb_pixel_share_40"
+patch = "tests/faults/revb_pixel_share_40.patch"
+fails = "sdc"
+
+[[fault]]
+name = "revb_pixel_share_40_port_timing"
+patch = "tests/faults/revb_pixel_share_40.patch"
+command = "make port-timing-revb THREADS=2 -o $revb_build/5_route.odb -o $revb_build/final/mangerite.spef"
+says = "not 0.50"
+needs = ["$revb_build/5_route.odb", "$revb_build/final/mangerite.spef"]
