@@ -82,15 +82,43 @@ own_check = if $(MAKE) --no-print-directory $(1); then echo "own check $(1): pas
 	elif grep -qE '^$(1)[[:space:]]' signoff/pending 2>/dev/null; then echo "own check $(1): FAIL, listed as pending"; \
 	else echo "own check $(1): FAIL"; exit 1; fi
 
-.PHONY: signoff own-checks
-signoff: gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(MAKE) --no-print-directory own-checks
+.PHONY: signoff signoff-reva signoff-revb own-checks own-checks-revb release drc-extra
+signoff: signoff-reva signoff-revb
+	$(MAKE) --no-print-directory own-checks own-checks-revb
+
+signoff-reva: gds
+	$(MAKE) --no-print-directory views-reva
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)-reva
+
+signoff-revb: gds
+	$(MAKE) --no-print-directory eco revb-gds
+	$(MAKE) --no-print-directory views-revb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)-revb
 
 own-checks:
+	@$(call own_check,check-place)
 	@$(call own_check,check-floorplan)
 	@$(call own_check,check-clock)
 	@$(call own_check,check-tm2)
 	@$(call own_check,port-timing)
 	@$(call own_check,check-scan)
 	@$(call own_check,check-xprop)
+	@$(call own_check,check-lef-notch-reva)
+
+own-checks-revb:
+	@$(call own_check,eco-repeat)
+	@$(call own_check,check-floorplan-revb)
+	@$(call own_check,check-tm2-revb)
+	@$(call own_check,port-timing-revb)
+	@$(call own_check,check-scan-revb)
+	@$(call own_check,check-lef-notch-revb)
+
+# Release runs of both revisions, with every check and nothing open
+release:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(SIGNOFF_OUT)/release-reva
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb --release -j $(THREADS) --out $(SIGNOFF_OUT)/release-revb
+
+# DRC with the kit's extra rules, once on each released layout
+drc-extra:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D decks=extra --only drc -j $(THREADS) --out $(SIGNOFF_OUT)/drc-extra-reva
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -D decks=extra --only drc -j $(THREADS) --out $(SIGNOFF_OUT)/drc-extra-revb

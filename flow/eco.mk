@@ -14,7 +14,7 @@ revb_env = OUT_DIR=$(1) SDC=$(REVB_FUNC_SDC) REVB_SDC=$(REVB_FUNC_SDC) PIN_FILE=
 ECO_INPUTS := $(REVB_FROM)/5_route.odb $(REVB_FROM)/5_route.spef $(REVB_PINS) $(LAYOUT_CONSTRAINTS) tools/tools.mk \
 	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/markers.tcl
 
-.PHONY: eco revb-gds eco-repeat check-floorplan-revb port-timing-revb
+.PHONY: eco revb-gds eco-repeat check-floorplan-revb port-timing-revb check-tm2-revb check-scan-revb
 eco: $(REVB)/5_route.odb
 revb-gds: $(REVB_FINAL)/$(DESIGN).gds
 
@@ -68,3 +68,10 @@ port-timing-revb: $(REVB)/5_route.odb $(REVB_FINAL)/$(DESIGN).spef $(LAYOUT_CONS
 		$(PNR_RUN) $(FLOW_DIR)/port_timing.tcl > $(REVB)/logs/port_timing.log 2>&1 \
 		|| { grep "^port_timing:" $(REVB)/logs/port_timing.log; tail -5 $(REVB)/logs/port_timing.log; exit 1; }
 	@grep "^port_timing:" $(REVB)/logs/port_timing.log
+
+# TopMetal2 spacing and scan flush of revision B
+check-tm2-revb: $(REVB_FINAL)/$(DESIGN).gds
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $< --top $(DESIGN)
+
+check-scan-revb: $(REVB_FINAL)/$(DESIGN).v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$< SCAN_CHAINS=$(REVB_FROM)/scan_chains.txt

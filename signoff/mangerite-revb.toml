@@ -32,6 +32,43 @@ output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_2"
 load_ff = 20.0
 
+# Hand-off views of revision B, built by 'make views-revb'; the manifest holds the digests of the large ones
+[[rebuilt]]
+committed = "views/revb/mangerite.lef"
+built = "build/views/revb/mangerite.lef"
+
+[[rebuilt]]
+committed = "views/revb/mangerite_slow_1p08V_125C.lib"
+built = "build/views/revb/mangerite_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/revb/mangerite_typ_1p20V_25C.lib"
+built = "build/views/revb/mangerite_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/revb/mangerite_fast_1p32V_m40C.lib"
+built = "build/views/revb/mangerite_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/revb/constraints/mangerite_revb_func.sdc"
+built = "build/views/revb/constraints/mangerite_revb_func.sdc"
+
+[[rebuilt]]
+committed = "views/revb/constraints/mangerite_func_body.tcl"
+built = "build/views/revb/constraints/mangerite_func_body.tcl"
+
+[[rebuilt]]
+committed = "views/revb/constraints/mangerite_shift.sdc"
+built = "build/views/revb/constraints/mangerite_shift.sdc"
+
+[[rebuilt]]
+committed = "views/revb/mangerite_revb.pins"
+built = "build/views/revb/mangerite_revb.pins"
+
+[[rebuilt]]
+committed = "views/revb/MANIFEST.sha256"
+built = "build/views/revb/MANIFEST.sha256"
+
 # ECO of the routed revision A layout
 # The ECO may hook spare buffers into the ink-out nets, which changes the
 # netlist but neither the logic nor the base layers, so the netlist is not
