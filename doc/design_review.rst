@@ -180,16 +180,17 @@ passing.
      - The sign-off power of 9.31 mW (``runs/signoff-pass.rst``) is an
        average over the whole workload run, which is mostly the table load.
        While pixels stream, every pixel reads all eight macros, and at the
-       datasheet's read energy (about 50 pJ for a 256x64 macro and 38 pJ for
-       a 256x48 one) the macros alone draw about 49 mW at 140 MHz.
-       The power and IR drop figures were therefore taken at about a fifth
+       read energy of the macros' timing views (about 50 pJ for a 256x64
+       macro and 38 pJ for a 256x48 one; the datasheets print no read
+       energy) the macros alone draw about 49 mW at 140 MHz.
+       The power and IR drop figures were therefore taken at about a tenth
        of the streaming current.
      - The workload run prints the start and end of its streaming window as
        FIGURE lines, and the power check of sign-off takes its ``from_ns`` and
        ``to_ns`` from them.
      - power and IR checks of the revision A sign-off run with the streaming
-       window, with the macro power compared against the datasheet's read
-       energy (``runs/power-window.rst``)
+       window, with the macro power compared against the read energy times
+       the pixel rate (``runs/power-window.rst``, ``runs/closure-reva.rst``)
    * - B2
      - medium
      - The ECO may take its buffers from spare cells, but the signed-off
@@ -233,6 +234,10 @@ passing.
        with its own parts included ahead of the locked limits, and its 50%
        entries name ``px_in_*`` and ``ink_out_*``. The revision B run must
        fail on a fault that applies the 40% constraints.
-     - lock check run with ``-D variant=revb``; port items of the revision B
-       sign-off report; the ``[[fault]]`` entry with the 40% constraints in
-       ``signoff/mangerite-revb.toml``
+     - lock check run with ``-D variant=revb``; the ``[[fault]]`` entries
+       with the 40% constraints in ``signoff/mangerite-revb.toml``. The
+       sign-off constraint check was seen not to hold the constraints to the
+       50% entries, so the fault on it stands as a pending row with a
+       ``tool:`` reason, and the port timing table of revision B
+       (``make port-timing-revb``), which fails constraints under 50%,
+       catches the same fault (``runs/revb-eco.rst``)

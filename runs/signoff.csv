@@ -17,3 +17,21 @@ mangerite-reva,synth_cells,26376
 mangerite-reva,throughput_mpixel_s,140.056
 mangerite-reva,timed_endpoints,13620
 mangerite-reva,wire_length_um,2.15021e+06
+mangerite-revb,bench_latency_cycles,17
+mangerite-revb,bench_pixels_per_cycle,1
+mangerite-revb,bench_stream_end_ns,395181
+mangerite-revb,bench_stream_start_ns,324138
+mangerite-revb,cell_area_um2,491345
+mangerite-revb,core_area_um2,2.93621e+06
+mangerite-revb,die_area_um2,3.01414e+06
+mangerite-revb,excepted_endpoints,350
+mangerite-revb,exceptions,14
+mangerite-revb,hold_slack_ns,0.046487
+mangerite-revb,max_delays_ns,34.14
+mangerite-revb,period_ns,7.14
+mangerite-revb,power_mw,99.3204
+mangerite-revb,setup_slack_ns,0.678334
+mangerite-revb,synth_cells,26376
+mangerite-revb,throughput_mpixel_s,140.056
+mangerite-revb,timed_endpoints,13620
+mangerite-revb,wire_length_um,2.15939e+06

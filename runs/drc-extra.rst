@@ -1,0 +1,26 @@
+DRC with the kit's extra rules
+==============================
+
+The sign-off runs leave the kit's extra rule decks out, as the configuration
+states for a block of over 10,000 cells. They ran once on each revision's
+released GDS, by the command that ``make drc-extra`` runs (``signoff run signoff/mangerite.toml
+-D decks=extra --only drc``, and ``-D variant=revb`` for revision B):
+
+======== ================================ ====================== ===========
+Revision GDS (SHA-256)                    Output                 Result
+======== ================================ ====================== ===========
+A        ``e1c2801b...`` (commit dc65656) build/signoff/         PASS, 3 of 3
+                                          reva-drc-extra         items, 779 s
+B        ECO of that layout (commit       build/signoff/         PASS, 3 of 3
+         1f5311c)                         revb-drc-extra         items, 1107 s
+======== ================================ ====================== ===========
+
+From the revision A run::
+
+    PASS  drc          3 of 3 items passed, 779 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every marker database of both runs (front end, back end, wells and the six
+extra decks) holds no item, so no rule broke and none is listed. The kit's
+macros are black boxes there, and density was not checked.
