@@ -43,6 +43,49 @@ Port                Dir   Width Clock        Use
 
 In functional operation ``scan_en`` and ``scan_mode`` are held low.
 
+Pin places
+~~~~~~~~~~
+
+Every pin lies on an edge of the L outline, 0.2 um wide and 1 um deep, on
+the layer's track grid. Positions are pin centres in um from the die origin
+along the edge. The pin-order file of each revision
+(``flow/mangerite/mangerite_reva.pins``, ``flow/mangerite/mangerite_revb.pins``)
+gives every bit.
+
+==================================== ============ ======= ================================
+Ports                                Edge         Layer   Positions (um)
+==================================== ============ ======= ================================
+``hclk``, AHB inputs (``hresetn``    south        Metal2  x 98.88 to 481.92
+to ``hwdata``)
+``px_rst_n``, ``px_in_*``            west         Metal3  y 296.94 to 565.74
+``hrdata``, ``hreadyout``, ``hresp`` south        Metal2  x 488.64 to 710.40
+``scan_en``, ``scan_mode``,          south        Metal2  x 733.44 to 847.68
+``scan_in``, ``scan_out``
+``px_clk``                           south        Metal2  x 884.16
+==================================== ============ ======= ================================
+
+The two revisions differ only in the 52 ink-out pins:
+
+=============================== ===================================== =====================================
+Ink-out pins                    Revision A                            Revision B
+=============================== ===================================== =====================================
+edge                            east-facing inner edge of the notch   north-facing inner edge of the notch
+layer                           Metal3                                Metal4
+order                           south to north                        east to west
+``ink_out_data[0]``             y 574.98                              x 1,275.84
+``ink_out_data[47]``            y 713.16                              x 1,117.92
+``ink_out_mark[0]``, ``[1]``    y 716.10, 719.04                      x 1,114.56, 1,111.20
+``ink_out_valid``               y 721.98                              x 1,107.84
+``ink_out_ready``               y 724.92                              x 1,104.48
+pitch                           2.94 um                               3.36 um
+=============================== ===================================== =====================================
+
+Revision B's pins lie within 200 um east of the inner corner (1,097.76,
+548.94). The halftoner turned its input port a quarter turn with its own
+floorplan, so revision A's order from south to north becomes revision B's
+order from east to west. That order is an assumption until the halftoner's
+floorplan is approved, and only the revision B pin-order file states it.
+
 Pixel stream
 ------------
 
