@@ -83,8 +83,18 @@ run and is written by ``signoff run --record``.
      - 0
      - 491,345
      - 33,626
+   * - `revb-eco <revb-eco.rst>`_ (ECO of closure-reva, 1f5311c)
+     - ECO routed, SIGNOFF OPEN on a tool row
+     - +0.678 (sign-off)
+     - 0
+     - +0.046 (sign-off)
+     - \-
+     - 0
+     - 491,345
+     - 33,626
 
 Other records: `router-markers <router-markers.rst>`_ (the router's markers at
 the ink-out pins), `power-window <power-window.rst>`_ (power over the
 streaming window) and `worst-paths-reva <worst-paths-reva.rst>`_ (the ten
-worst paths of each mode, generated).
+worst paths of each mode, generated) and `drc-extra <drc-extra.rst>`_ (the
+kit's extra rule decks on both revisions).
