@@ -273,7 +273,7 @@ paths at the revision B budget, for example
 The 50% entries of ``signoff/mangerite-revb.toml`` do not bind, however.
 With scratch copies of the configuration and a 40% or 30% revision B SDC,
 the sdc items passed at 40%, and failed at 30% with ``max at least 2.856``,
-the locked 40% entry. The same held with the entry placed ahead of or behind
+the locked 40% entry. The same held with the entry given in ns (3.57 ns), placed ahead of or behind
 the locked limits, in the main file, with ports named one by one, with a
 90% budget, and with a 30 fF load, which also passed. The fault
 ``revb_pixel_share_40`` is therefore not caught, and
