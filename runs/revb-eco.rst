@@ -141,7 +141,7 @@ Development runs
 ----------------
 
 The stage was developed on copies of revision A in
-``/var/cache/mangerite/h-revb/``, each run as
+a scratch folder outside the build, each run as
 ``make eco revb-gds eco-repeat check-floorplan-revb port-timing-revb
 BUILD=... REVB_FROM=... THREADS=4``. Both results went through the whole
 sign-off with ``-D variant=revb -D revb_build=... -D revb_start=...
@@ -178,7 +178,7 @@ The nine are nets of the split blend just south of the band that were at
 port cannot cure that, so the stage stops, as it should.
 
 The latest result is the one from ``start3``
-(``/var/cache/mangerite/h-revb/devbuild-s3``). From its stage log::
+(folder ``devbuild-s3`` of the scratch folder). From its stage log::
 
     eco: start   moved ports: worst limit slack 32.8%, setup slack   0.892 ns (slow), hold slack   0.159 ns (fast)
     eco: metal_only moved ports: worst limit slack -7.2%, setup slack   0.753 ns (slow), hold slack   0.197 ns (fast)
@@ -230,7 +230,7 @@ band, and with ``output149`` moved into the band.
 Sign-off of the development results
 -----------------------------------
 
-The run of the ``start3`` result (``build/signoff/h-revb-s3``, 15 min 2 s)::
+The sign-off run of the ``start3`` result (15 min 2 s)::
 
     PASS  electrical   19 of 19 items passed, 573 s
     PASS  frozen       9 of 9 items passed, 124 s
@@ -249,7 +249,7 @@ netlist is not kept as such, because a spare buffer hooked into a net
 changes it. The rerouted nets are the moved nets, the new net into the
 spare, the spare's tie net and neighbours that the router moved.
 
-The run of the ``start2`` result (``build/signoff/h-revb``, 15 min 20 s)
+The sign-off run of the ``start2`` result (15 min 20 s)
 failed ``electrical`` on 8 pins of the ``scan_en`` buffer tree
 (``load_slew10542/A`` at 0.6387 ns is the worst, on the nets ``net9906`` and
 ``net2151``). Those nets are the same in the start DEF and the ECO's, so the
@@ -277,7 +277,7 @@ the locked 40% entry. The same held with the entry given in ns (3.57 ns), placed
 the locked limits, in the main file, with ports named one by one, with a
 90% budget, and with a 30 fF load, which also passed. The fault
 ``revb_pixel_share_40`` is therefore not caught, and
-``signoff run ... --only faults,sdc --out build/signoff/h-revb-fault`` fails
+``signoff run ... --only faults,sdc`` fails
 on it (3 min 12 s). It stays in as a listed miss. Until the sign-off command
 binds the variant's port entries, ``make port-timing-revb`` stands in: it
 fails when the revision B SDC gives the pixel ports less than 50%, and was
