@@ -236,8 +236,9 @@ passing.
        fail on a fault that applies the 40% constraints.
      - lock check run with ``-D variant=revb``; the ``[[fault]]`` entries
        with the 40% constraints in ``signoff/mangerite-revb.toml``. The
-       sign-off constraint check was seen not to hold the constraints to the
-       50% entries, so the fault on it stands as a pending row with a
-       ``tool:`` reason, and the port timing table of revision B
-       (``make port-timing-revb``), which fails constraints under 50%,
-       catches the same fault (``runs/revb-eco.rst``)
+       50% entries bind because the specification's port limits end in an
+       entry for every port that names no mode, which a later, tighter entry
+       may replace. The sign-off constraint check fails the 40% constraints
+       on ``input_delay/func`` and ``output_delay/func``, and the port timing
+       table of revision B (``make port-timing-revb``) catches the same
+       fault (``runs/revb-eco.rst``)

@@ -7,10 +7,8 @@ of 1,098.24 x 823.62 um is left free for the halftoner's line buffer, with
 the inner corner at (1,097.76, 548.94). Revision A is signed off. Sign-off run
 ``mangerite-reva`` ended in SIGNOFF PASS on its routed layout
 (``runs/closure-reva.rst``). Revision B is an ECO of that routed layout which
-moves only the 52 ink-out pins. Its sign-off run ``mangerite-revb`` passed
-every check but one fault entry, which stands open with a ``tool:`` reason
-because the sign-off constraint check does not hold its constraints to the
-50% port entries; the own port timing check stands in
+moves only the 52 ink-out pins and keeps the power grid as it is. Its
+sign-off run ``mangerite-revb`` ended in SIGNOFF PASS as well
 (``runs/revb-eco.rst``). Unless a row names another source, every figure
 below is of the revision A layout that ``mangerite-reva`` signed off (DEF
 SHA-256 ``63182ec3...``, GDS ``e1c2801b...``).
@@ -498,9 +496,6 @@ What was not checked
        and ``rtl`` checks of ``mangerite-reva``).
    * - Revision B
      - Its pin order is an assumption until the halftoner's floorplan is
-       approved. The sign-off constraint check does not hold its
-       constraints to the 50% port entries, so that fault stands open with a
-       ``tool:`` reason and the own port timing check stands in. Its clock
-       check was not run on its own layout, since the ECO keeps the clock
-       tree, which the ``clock_tree`` item of its frozen check confirms
-       (``runs/revb-eco.rst``).
+       approved. Its clock check was not run on its own layout, since the
+       ECO keeps the clock tree, which the ``clock_tree`` item of its frozen
+       check confirms (``runs/revb-eco.rst``).
