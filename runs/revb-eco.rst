@@ -62,7 +62,14 @@ What the stage does
    judged again. A miss that remains stops the stage.
 5. It checks that no start instance moved, changed or went, and that only
    band buffers were added (at most 1,500).
-6. It runs the router's check and counts the markers with
+6. It lists every shape and via of the special wiring of each supply net
+   (VDD and VSS) at the start and again at the end, on every layer, and
+   stops on any shape or via that is gone, new or changed. The rails on
+   Metal1 and the straps on Metal5 share their layers with the signal wires
+   that the ECO routes again, so the sign-off's frozen check, which keeps
+   only whole layers, cannot hold them. ``reports/eco_supply.rpt`` gives the
+   counts by net and layer.
+7. It runs the router's check and counts the markers with
    ``flow/mangerite/markers.tcl``. Exactly one short against the notch is
    allowed for each pin on an inner edge, and nothing else.
 

@@ -72,18 +72,17 @@ built = "build/views/revb/MANIFEST.sha256"
 # ECO of the routed revision A layout
 # The ECO may hook spare buffers into the ink-out nets, which changes the
 # netlist but neither the logic nor the base layers, so the netlist is not
-# kept as such.
+# kept as such. The supply layers above the signal layers are kept whole,
+# and the ECO stage itself compares the rails and straps on Metal1 and Metal5.
 [frozen]
 start = "$revb_start"
 keep = ["ports", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["ink_out_*"]
 reason = "the 52 ink-out pins move to the north-facing inner edge of the notch, and only their nets are routed again"
 
 # The revision A budget must fail revision B
-# The sign-off constraint check does not hold these constraints to the 50%
-# entries above (a 40% and a 90% entry both passed it), so the first fault
-# is listed as pending, and the port timing check, which fails revision B
-# constraints under 50%, catches the same fault in the second.
+# The constraint check catches it, and so does the port timing check.
 [[fault]]
 name = "revb_pixel_share_40"
 patch = "tests/faults/revb_pixel_share_40.patch"
@@ -95,3 +94,12 @@ patch = "tests/faults/revb_pixel_share_40.patch"
 command = "make port-timing-revb THREADS=2 -o $revb_build/5_route.odb -o $revb_build/final/mangerite.spef"
 says = "not 0.50"
 needs = ["$revb_build/5_route.odb", "$revb_build/final/mangerite.spef"]
+
+# A moved strap must stop the ECO
+# Revision A's routed database is the start, so no layout stage runs again.
+[[fault]]
+name = "eco_strap_moved"
+patch = "tests/faults/eco_strap_moved.patch"
+command = "make eco THREADS=2 -o build/mangerite/5_route.odb -o build/mangerite/5_route.spef"
+says = "the special wiring of the supply nets differs from the start"
+needs = ["build/mangerite/5_route.odb", "build/mangerite/5_route.spef"]

@@ -26,6 +26,30 @@ proc instance_table {block} {
 }
 set start_instances [instance_table $block]
 
+# Note the special wiring of the supply nets
+# The rails and straps share Metal1 and Metal5 with the signal wires that the
+# ECO routes again, so every shape and via of every supply net is listed.
+proc supply_wiring {block} {
+  set lines {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { continue }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+          set layer "via [$via getName] [[$via getBottomLayer] getName]-[[$via getTopLayer] getName] at [$shape getViaXY]"
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        lappend lines [list [$net getName] [$swire getWireType] [$shape getWireShapeType] $layer \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return [lsort $lines]
+}
+set start_supply [supply_wiring $block]
+
 # Read the revision B pin order
 # A pin whose shape differs from its line is moved. The file must give every
 # port a line, and may move only the ink-out pins.
@@ -445,6 +469,38 @@ if {[llength $strays] || [llength $removed] || [llength $changed]} {
   error "eco: instances other than the band buffers were added, moved, changed or removed"
 }
 if {[llength $added] > 1500} { error "eco: [llength $added] instances added, over 1,500" }
+
+# Compare the supply wiring with the start
+# Any shape or via of a supply net that is gone, new or changed stops the
+# stage, so the grid stays as revision A built it.
+set end_supply [supply_wiring $block]
+set gone {}
+set new {}
+if {$end_supply ne $start_supply} {
+  foreach line $start_supply { if {[lsearch -sorted -exact $end_supply $line] < 0} { lappend gone $line } }
+  foreach line $end_supply { if {[lsearch -sorted -exact $start_supply $line] < 0} { lappend new $line } }
+}
+set fh [open $report_dir/eco_supply.rpt w]
+puts $fh [format "%-6s %-34s %8s %8s" net layer start end]
+set counts {}
+foreach {table column} [list $start_supply 0 $end_supply 1] {
+  foreach line $table {
+    set place [lindex $line 3]
+    set key [list [lindex $line 0] [expr {[lindex $place 0] eq "via" ? "via [lindex $place 2]" : $place}]]
+    if {![dict exists $counts $key]} { dict set counts $key {0 0} }
+    dict set counts $key [lreplace [dict get $counts $key] $column $column [expr {[lindex [dict get $counts $key] $column] + 1}]]
+  }
+}
+foreach key [lsort [dict keys $counts]] {
+  puts $fh [format "%-6s %-34s %8d %8d" {*}$key {*}[dict get $counts $key]]
+}
+close $fh
+puts "eco: supply wiring [llength $start_supply] shapes and vias at the start, [llength $end_supply] now, [llength $gone] gone, [llength $new] new"
+foreach line [lrange $gone 0 4] { puts "eco:   gone $line" }
+foreach line [lrange $new 0 4] { puts "eco:   new  $line" }
+if {[llength $gone] || [llength $new]} {
+  error "eco: the special wiring of the supply nets differs from the start"
+}
 
 # Count the router markers
 # Each pin on an inner edge must have exactly its one short against the
