@@ -39,6 +39,7 @@ include flow/eco.mk
 include flow/views.mk
 include flow/checks.mk
 include flow/paths.mk
+include flow/pictures.mk
 
 # Sign-off command
 SIGNOFF := signoff

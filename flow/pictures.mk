@@ -1,0 +1,16 @@
+# Close views of the notch's inner corner
+# One window for both revisions, so that the pictures compare: it holds the
+# ink-out pins of both, and east of revision B's last pin the room for its
+# label. The script fails when it finds no ink-out pin in the window.
+NOTCH_WINDOW := 1010 450 1310 750
+notch_picture = $(KLAYOUT_PYTHON) scripts/notch_picture.py --gds $(1) --def $(1:.gds=.def) --top $(DESIGN) \
+	--window $(NOTCH_WINDOW) --title "Mangerite-CME $(2)" --out $(3)
+
+.PHONY: notch-pictures
+notch-pictures: doc/notch-reva.png doc/notch-revb.png
+
+doc/notch-reva.png: $(FINAL)/$(DESIGN).gds scripts/notch_picture.py
+	$(call notch_picture,$<,revision A,$@)
+
+doc/notch-revb.png: $(REVB_FINAL)/$(DESIGN).gds scripts/notch_picture.py
+	$(call notch_picture,$<,revision B,$@)
