@@ -116,6 +116,18 @@ from east to west, because the halftoner turned its port a quarter turn with
 its floorplan. That order is an assumption until the halftoner's floorplan is
 approved, and the revision B pin-order file is the one place that states it.
 
+The close views below show the same 300 um window at the inner corner for
+both revisions, with the ink-out pins marked and labelled. ``make
+notch-pictures`` draws them from each revision's merged GDS and DEF.
+
+.. image:: notch-reva.png
+   :width: 400
+   :alt: revision A, ink-out pins on the east-facing inner edge
+
+.. image:: notch-revb.png
+   :width: 400
+   :alt: revision B, ink-out pins on the north-facing inner edge
+
 The router reports one marker at each ink-out pin, where the pin meets the
 obstruction that the layout database makes for the notch. The DRC and the
 sign-off routing checks find nothing at those places (``runs/router-markers.rst``).

@@ -84,10 +84,20 @@ run and is written by ``signoff run --record``.
      - 491,345
      - 33,626
    * - `revb-eco <revb-eco.rst>`_ (ECO of closure-reva, 1f5311c)
-     - ECO routed, SIGNOFF OPEN on a tool row
+     - ECO routed, SIGNOFF OPEN on the 40% fault
      - +0.678 (sign-off)
      - 0
      - +0.046 (sign-off)
+     - \-
+     - 0
+     - 491,345
+     - 33,626
+   * - `release 1.0 <revb-eco.rst#final-run>`_ (clean clone of ec6798c,
+       revised port limits, supply wiring held)
+     - both revisions, SIGNOFF PASS in the whole and the release runs
+     - +0.681 (A), +0.678 (B)
+     - 0
+     - +0.046 (A and B)
      - \-
      - 0
      - 491,345

@@ -11,8 +11,8 @@ Revision GDS (SHA-256)                    Output                 Result
 ======== ================================ ====================== ===========
 A        ``e1c2801b...`` (commit dc65656) build/signoff/         PASS, 3 of 3
                                           reva-drc-extra         items, 779 s
-B        ECO of that layout (commit       build/signoff/         PASS, 3 of 3
-         1f5311c)                         revb-drc-extra         items, 1107 s
+B        ``e36483b3...`` (commit 1f5311c) build/signoff/         PASS, 3 of 3
+                                          revb-drc-extra         items, 1107 s
 ======== ================================ ====================== ===========
 
 From the revision A run::
@@ -20,6 +20,9 @@ From the revision A run::
     PASS  drc          3 of 3 items passed, 779 s
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
             note: density was not checked
+
+The clean build of release 1.0 (commit ec6798c) wrote both GDS files again
+with the same SHA-256 sums, so these runs hold for it and were not repeated.
 
 Every marker database of both runs (front end, back end, wells and the six
 extra decks) holds no item, so no rule broke and none is listed. The kit's

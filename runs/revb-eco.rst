@@ -101,22 +101,37 @@ spares out, so that the band buffers can be tried.
 Final run
 ---------
 
-``make eco revb-gds eco-repeat check-floorplan-revb port-timing-revb
-THREADS=6`` on the closed revision A of commit dc65656 (DEF SHA-256
-``63182ec3...``) gave the same result as the development copy ``start3``
-below, which was that same layout: one spare buffer, ``spare_24_buf_4_0``
-(``sg13g2_buf_4``), hooked into ``ink_out_data[17]``, whose slew missed by
-7.2% after the metal-only route; no cell added, no band lifted, the DEF
-repeated (``4069fe33...``), 52 markers on the north-facing edge and none
-elsewhere. The whole sign-off of the variant
-(``signoff run signoff/mangerite.toml -D variant=revb --record``, output in
-``build/signoff/mangerite-revb``)::
+A clean clone's ``make signoff THREADS=6`` at commit ec6798c rebuilt
+revision A (DEF SHA-256 ``63182ec3...``) and ran the ECO on it. The result
+is the same as that of the development copy ``start3`` below, which was the
+same layout: one spare buffer, ``spare_24_buf_4_0`` (``sg13g2_buf_4``),
+hooked into ``ink_out_data[17]``, whose slew missed by 7.2% after the
+metal-only route; no cell added, no band lifted, the DEF repeated
+(``4069fe33...``), 52 markers on the north-facing edge and none elsewhere,
+and the supply wiring unchanged::
 
-    PASS  frozen       9 of 9 items passed
-    PASS  slack        42 of 42 items passed
-    OPEN  faults       1 of 2 items passed, 290 s
-            fail revb_pixel_share_40: no item of sdc went from pass to fail [open: tool: ...]
-    SIGNOFF OPEN mangerite-revb (not signed off): 31 passed; open: faults; not applicable: levels, record
+    eco: supply wiring 35806 shapes and vias at the start, 35806 now, 0 gone, 0 new
+
+The whole sign-off of the variant
+(``signoff run signoff/mangerite.toml -D variant=revb``, output in
+``build/signoff/mangerite-revb`` of that clone)::
+
+    PASS  frozen       13 of 13 items passed, 175 s
+    PASS  slack        42 of 42 items passed, 296 s
+    PASS  faults       3 of 3 items passed, 284 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mangerite-revb: 33 passed; not applicable: levels
+
+Its ``make release`` then ran both variants with ``--release``, which
+plants every fault, the own checks' ones too, and admits no open item
+(25 min 54 s for both)::
+
+    PASS  faults       6 of 6 items passed, 28 s
+    SIGNOFF PASS mangerite-reva: 32 passed; not applicable: frozen, levels
+    PASS  frozen       13 of 13 items passed, 146 s
+    PASS  faults       9 of 9 items passed, 321 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mangerite-revb: 33 passed; not applicable: levels
 
 ============================================ ====================
 Figure                                       Revision B
@@ -132,17 +147,64 @@ IR drop, worst rail                          2.58 mV (0.215%)
 wire length (um)                             2,159,393
 ============================================ ====================
 
-The audited constraints of the run set 3.570 ns (50%) on ``px_in_data[0]``
-and ``ink_out_data[0]`` and 2.856 ns (40%) on ``px_rst_n``, so the timing
-items count the pixel paths at the revision B budget. The open fault is the
-sign-off limitation described under "Port budgets": the constraint check
-does not hold the constraints to the variant's 50% entries. It stands in
-``signoff/pending`` with a ``tool:`` reason, and the second fault,
-``revb_pixel_share_40_port_timing``, plants the same 40% constraints and is
-caught by the port timing table (``make port-timing-revb``). The own checks
-of revision B (``make own-checks-revb``: ECO repeat, floorplan with the band
-cells, TopMetal2 spacing, port timing, scan flush of the revision B netlist,
-the abstract's notch) all passed.
+No recorded figure moved (record 20 of 20 on both variants), so
+``runs/signoff.csv`` is unchanged. The audited constraints of the run set
+3.570 ns (50%) on ``px_in_data[0]`` and ``ink_out_data[0]`` and 2.856 ns
+(40%) on ``px_rst_n``, and the ``sdc`` items ``input_delay/func`` and
+``output_delay/func`` now hold the pixel ports to at least 3.57 ns (section
+"Port budgets"). The frozen items are ports, logic, clock tree, placement,
+base layers, pins, pin order, outline and the four supply layers, each with
+no change but the 52 excepted pins::
+
+    pass layer/TopVia1: 0 changes
+    pass layer/TopMetal1: 0 changes
+    pass layer/TopVia2: 0 changes
+    pass layer/TopMetal2: 0 changes
+    pass listed: 0 frozen.except names that match no change
+
+The own checks of revision B (``make own-checks-revb``: ECO repeat,
+floorplan with the band cells, TopMetal2 spacing, port timing, scan flush
+of the revision B netlist, the abstract's notch) all passed in the same
+clean build.
+
+The run at commit 1f5311c, before the limits were revised, ended in
+SIGNOFF OPEN with 31 passed, on the 40% fault that no ``sdc`` item caught
+(section "Port budgets").
+
+Supply wiring
+-------------
+
+The ECO's frozen table keeps TopVia1, TopMetal1, TopVia2 and TopMetal2
+whole. The rails on Metal1 and the straps on Metal5 share those layers with
+the signal wires that the ECO routes again, so the ECO stage compares the
+special wiring itself (step 6 above). Its counts on the final run
+(``reports/eco_supply.rpt``), the same at the start and the end:
+
+====== ======================== ======= =======
+Kind   Layer                    VDD     VSS
+====== ======================== ======= =======
+rails  Metal1                   215     215
+straps Metal5                   2,319   2,366
+straps TopMetal1                29      29
+straps TopMetal2                18      18
+vias   Metal1 to Metal5         11,880  12,080
+vias   Metal5 to TopMetal1      2,911   3,001
+vias   TopMetal1 to TopMetal2   357     368
+====== ======================== ======= =======
+
+The fault ``eco_strap_moved`` (``tests/faults/eco_strap_moved.patch``)
+moves one Metal5 strap of VDD up by one track before the comparison. Run by
+hand on revision A's database at 6 threads, the stage stopped and wrote no
+result::
+
+    eco: supply wiring 35806 shapes and vias at the start, 35806 now, 1 gone, 1 new
+    eco:   gone VDD ROUTED STRIPE Metal5 14340 1352840 790300 1354840
+    eco:   new  VDD ROUTED STRIPE Metal5 14340 1353260 790300 1355260
+    Error: eco.tcl, 516 eco: the special wiring of the supply nets differs from the start
+
+and the sign-off's fault check catches it in every run of the variant::
+
+    pass eco_strap_moved: the command exited with 2 and printed 'the special wiring of the supply nets differs from the start'
 
 Development runs
 ----------------
@@ -277,25 +339,45 @@ paths at the revision B budget, for example
 ``px_rst_n``. The ``sdc`` items ``input_delay/func`` and
 ``output_delay/func`` pass.
 
-The 50% entries of ``signoff/mangerite-revb.toml`` do not bind, however.
+The 50% entries of ``signoff/mangerite-revb.toml`` did not bind at first.
 With scratch copies of the configuration and a 40% or 30% revision B SDC,
 the sdc items passed at 40%, and failed at 30% with ``max at least 2.856``,
-the locked 40% entry. The same held with the entry given in ns (3.57 ns), placed ahead of or behind
-the locked limits, in the main file, with ports named one by one, with a
-90% budget, and with a 30 fF load, which also passed. The fault
-``revb_pixel_share_40`` is therefore not caught, and
-``signoff run ... --only faults,sdc`` fails
-on it (3 min 12 s). It stays in as a listed miss. Until the sign-off command
-binds the variant's port entries, ``make port-timing-revb`` stands in: it
-fails when the revision B SDC gives the pixel ports less than 50%, and was
-seen to fail with a 40% copy of that SDC.
+the locked 40% entry. The same held with the entry given in ns (3.57 ns),
+placed ahead of or behind the locked limits, in the main file, with ports
+named one by one, with a 90% budget, and with a 30 fF load, which also
+passed. The fault ``revb_pixel_share_40`` was therefore not caught, and
+stood as a pending row whose reason named the constraint check.
+
+The cause lay in the locked limits, not in the check. Their entry for the
+functional ports matched every port and named its mode (``name = ["*"]``,
+``modes = ["func"]``). The specification's entries come first and the first
+entry that matches binds, and a later named entry may only tighten an entry
+for every port that names no mode. The locked 40% entry therefore bound
+``px_in_*`` and ``ink_out_*`` in revision B too. The revised limits end in
+an entry for every port without ``modes``, after the scan shift entry.
+Revision A is judged as before, and the variant's 50% entry now binds.
+
+With the revised limits copied, on the revision B layout of this record
+(``--only lock,sdc -v``, 1 min 49 s), both variants pass ``sdc``. With the
+40% constraints applied to a copy of the project, ``sdc`` fails on
+revision B::
+
+    FAIL  sdc          19 of 21 items passed, 108 s
+            fail input_delay/func: ink_out_ready, px_in_data[0], px_in_data[10] and 37 more: [0, 2.856] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 3.57)
+            fail output_delay/func: ink_out_data[0], ink_out_data[10], ink_out_data[11] and 49 more: [0, 2.856] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 3.57)
+
+and ``--only faults -v`` (9 min 33 s) catches both faults::
+
+    PASS  faults       2 of 2 items passed, 572 s
+            pass revb_pixel_share_40_port_timing: the command exited with 2 and printed 'not 0.50'
+            pass revb_pixel_share_40: caught by sdc:input_delay/func: ink_out_ready, px_in_data[0], px_in_data[10] and 37 more: [0, 2.856] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 3.57)
+
+The port timing check (``make port-timing-revb``), which fails revision B
+constraints under 50%, stays beside the constraint check.
 
 Not done or not checked
 -----------------------
 
-- The sign-off constraint check does not bind the variant's 50% port
-  entries, so the fault on it is open with a ``tool:`` reason and the own
-  port timing table stands in.
 - The ECO's extraction still reads slightly lower slews than sign-off's.
   The 2% margin covered the difference seen here (0.007 ns on
   ``ink_out_data[20]`` in a development run), and no more was measured. The
