@@ -32,6 +32,9 @@ module lut3d_unit (
   logic [2:0] grid_cell [3];
   logic [9:0] fraction [3];
   logic [3:0] bank_enable;
+  logic red_ge_green_e4;
+  logic [3:0] skip_bank;
+  logic [3:0] skip_bank_e4;
   logic [7:0] bank_address [4];
   logic [63:0] bank_data [4];
   logic [63:0] captured [4];
@@ -118,6 +121,24 @@ module lut3d_unit (
   // the macro's negative address setup leaves room for.
   assign read_request = valid_in[3] & advance;
 
+  // E4: leave the bank of the unused column unread
+  // A tetrahedron takes its vertices from three of the cell's four (R, G)
+  // columns: (0, 0) and (1, 1) always, (1, 0) where the R fraction is at
+  // least the G fraction, as the E6 vertex select decides ties, and (0, 1)
+  // otherwise. The other column's bank is left unread. Its bank index is
+  // {green parity, red parity} of that column, as the E6 unscramble reads it.
+  assign red_ge_green_e4 = fraction[0] >= fraction[1];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_skip
+    localparam bit RED_ODD = (bank % 2) == 1;
+    localparam bit GREEN_ODD = bank >= 2;
+
+    // The unused column steps green when red leads, and red when green leads.
+    assign skip_bank[bank] = red_ge_green_e4
+      ? (grid_cell[0][0] == RED_ODD) & (grid_cell[1][0] != GREEN_ODD)
+      : (grid_cell[0][0] != RED_ODD) & (grid_cell[1][0] == GREEN_ODD);
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_address
     localparam bit RED_ODD = (bank % 2) == 1;
     localparam bit GREEN_ODD = bank >= 2;
@@ -129,13 +150,14 @@ module lut3d_unit (
     assign green_half = grid_cell[1][2:1] + 3'(grid_cell[1][0] & !GREEN_ODD);
     assign column = 5'd5 * red_half + 5'(green_half);
     assign bank_address[bank] = lut_load ? lut_addr : {column, grid_cell[2]};
-    assign bank_enable[bank] = ~scan_en & (lut_load ? lut_men[bank] : read_request);
+    assign bank_enable[bank] = ~scan_en & (lut_load ? lut_men[bank] : read_request & ~skip_bank[bank]);
   end
 
   always_ff @(posedge e4_clk) begin
     fraction_e4 <= fraction;
     red_odd_e4 <= grid_cell[0][0];
     green_odd_e4 <= grid_cell[1][0];
+    skip_bank_e4 <= skip_bank;
   end
 
   // E5: read the banks
@@ -189,7 +211,9 @@ module lut3d_unit (
   // E5: capture the read data at the macro pins
   // The capture flops take A_DOUT with no logic in front, because the read
   // data path leaves no room for any.
-  assign capture_enable = (valid_in[4] & advance) | lut_capture;
+  // The bank left unread takes no capture either; read-back over the bus
+  // captures every bank.
+  assign capture_enable = valid_in[4] & advance;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_capture
     logic capture_clk;
@@ -197,7 +221,7 @@ module lut3d_unit (
 
     clock_gate u_gate (
       .clk(px_clk),
-      .enable(capture_enable),
+      .enable((capture_enable & ~skip_bank_e4[bank]) | lut_capture),
       .test_enable(scan_en),
       .gated_clk(capture_clk)
     );
@@ -271,6 +295,55 @@ module lut3d_unit (
       third_fraction = fraction_e5[0];
     end
   end
+
+`ifndef SYNTHESIS
+  // E6: the blend never takes a vertex from a bank that was not read
+  // The vertex codes follow the select above, and each vertex's bank follows
+  // the unscramble. Simulation only; synthesis reads none of this.
+  logic [3:0] skip_bank_e5;
+  logic [2:0] first_vertex;
+  logic [2:0] second_vertex;
+  logic [3:0] taken_bank;
+
+  always_ff @(posedge e5_clk) begin
+    skip_bank_e5 <= skip_bank_e4;
+  end
+
+  always_comb begin
+    if (red_ge_green & green_ge_blue) begin
+      first_vertex = 3'b100;
+      second_vertex = 3'b110;
+    end else if (red_ge_blue & ~green_ge_blue) begin
+      first_vertex = 3'b100;
+      second_vertex = 3'b101;
+    end else if (~red_ge_blue & red_ge_green) begin
+      first_vertex = 3'b001;
+      second_vertex = 3'b101;
+    end else if (~red_ge_green & red_ge_blue) begin
+      first_vertex = 3'b010;
+      second_vertex = 3'b110;
+    end else if (green_ge_blue & ~red_ge_blue) begin
+      first_vertex = 3'b010;
+      second_vertex = 3'b011;
+    end else begin
+      first_vertex = 3'b001;
+      second_vertex = 3'b011;
+    end
+    taken_bank = '0;
+    foreach (taken_bank[bank]) begin
+      for (int vertex = 0; vertex < 8; vertex++) begin
+        if ((vertex == 0 || vertex == 7 || vertex == first_vertex || vertex == second_vertex)
+            && bank == {green_odd_e5 ^ vertex[1], red_odd_e5 ^ vertex[2]}) begin
+          taken_bank[bank] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge px_clk) (valid_in[5] & advance & ~scan_en) |-> ((taken_bank & skip_bank_e5) == 4'b0))
+    else $error("lut3d: the blend takes a vertex from a bank that was not read (taken %b, unread %b)",
+      taken_bank, skip_bank_e5);
+`endif
 
   always_ff @(posedge e6_clk) begin
     base_e6 <= corner[3'b000];
