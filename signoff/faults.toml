@@ -58,3 +58,20 @@ command = "make check-lef-notch-reva NOTCH_LEF=build/views/reva/mangerite.lef"
 says = "OBS Metal5 RECT 0 0 2196 1372.56 lies inside the notch"
 needs = ["build/views/reva/mangerite.lef"]
 release = true
+
+# Unused 3D bank left unread
+# The first skips a bank whose column the blend takes, which the bench's
+# output compare and the RTL assertion both see. The second breaks only the
+# tie rule, where the skipped column's weight is zero and the outputs stay
+# right, so only the assertion sees it.
+[[fault]]
+name = "lut3d_skip_used_bank"
+patch = "tests/faults/lut3d_skip_used_bank.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "lut3d_skip_tie_rule"
+patch = "tests/faults/lut3d_skip_tie_rule.patch"
+fails = "bench"
+release = true
