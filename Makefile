@@ -40,6 +40,7 @@ include flow/views.mk
 include flow/checks.mk
 include flow/paths.mk
 include flow/pictures.mk
+include flow/slew.mk
 
 # Sign-off command
 SIGNOFF := signoff

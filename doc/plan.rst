@@ -209,27 +209,59 @@ Transition limits
 ~~~~~~~~~~~~~~~~~
 
 Every mode's constraints set a clock-path limit of 0.17 ns and a data limit
-of 0.59 ns, which hold at every corner. Both come from the input-slew ranges
-of the kit's Liberty tables:
+of 1.0 ns for the whole design. The SRAM inputs keep their own Liberty limits,
+which are tighter and which the timer applies at each corner. All of them come
+from the input-slew ranges of the kit's Liberty tables:
 
 =============================== =========================================== ==========
 Table                           Input-slew points (ns)                      Top (ns)
 =============================== =========================================== ==========
 standard cells, every corner    0.0186, 0.0966, 0.174, 0.3294, 0.6408,      2.5074
                                 1.263, 2.5074
+standard-cell setup and hold    0.0186, 0.5164, 1.263, 2.5074               2.5074
 SRAM inputs, slow corner        0.008 to 0.5952 in 7 points                 0.5952
 SRAM inputs, typical corner     0.0056 to 0.476                             0.476
 SRAM inputs, fast corner        0.004 to 0.38                               0.38
 =============================== =========================================== ==========
 
-The data limit is the top of the SRAM input tables at the slow corner, where
-slews are largest, so no data pin reads a table beyond its range there, and
-standard-cell pins stay below the fifth table point (0.6408 ns), above which
-the points lie twice as far apart. At the typical and fast corners the SRAM
-pins keep their own library limits of 0.476 and 0.38 ns. The clock-path limit
-is the third table point (0.174 ns) rounded down, so clock pins stay in the
-finest part of the tables. At the typical corner it comes to about 0.13 ns,
-inside the sign-off bar of 150 ps on register clock pins.
+================== ============================ ==============================================
+Pin class          Limit (ns)                   Reason
+================== ============================ ==============================================
+clock paths        0.17                         third table point, rounded down
+SRAM inputs        0.5952, 0.476, 0.38          Liberty maximum at the slow, typical and fast
+                                                corners, the top of their tables
+other data pins    1.0                          inside the 0.64 to 1.26 ns step of the cell
+                                                tables at every corner
+================== ============================ ==============================================
+
+The clock-path limit keeps clock pins in the finest part of the tables. At
+the typical corner it comes to about 0.13 ns, inside the sign-off bar of
+150 ps on register clock pins.
+
+The data limit is set by the error of linear interpolation in the cell
+tables, which ``make slew-tables`` estimates at the middle of each step
+against a parabola through the neighbouring points, over every table of the
+cells that the routed netlist uses. Up to 1.0 ns a delay or transition lookup
+errs by at most 13 ps on delay and 15.4 ps on transition (2.4% and 1.7% at
+the 95th percentile), against 26 and 28 ps in the last step. The setup and
+hold tables have only four points, so a constrained pin at 1.0 ns can read up
+to 75 ps wrong at the slow corner (23 ps at the 95th percentile), against
+33 ps at 0.59 ns. The limit accepts that error. Slower edges also cost
+internal energy: at the typical corner an input edge of 1.2 ns takes a median
+1.27 times the energy of one of 0.4 ns, about 2 fJ more against 17 fJ to
+charge a 0.023 pF load, and typical slews are about 0.7 times the slow ones.
+
+Release 1.0 held every data pin to 0.59 ns, the top of the SRAM tables at the
+slow corner. That limit served the SRAM pins alone, which the Liberty limits
+now cover, and it cost most of the routed netlist's 1,589 slew buffers.
+
+The repair at global route keeps 30% of every limit in hand. On the release
+1.0 layout the sign-off extraction read at most 1.39 times the global-route
+slew on pins at 0.3 ns or more on nets of up to 400 um, and up to 1.67 times on
+longer nets (``make slew-margin``, median 0.94 to 0.99 in every length bin).
+A margin of 30% covers the first. The seven pins beyond it lie on nets over
+400 um, which the routed slew fix takes up. A margin by net length is not
+used, because the timer refuses a transition limit on a pin.
 
 Spare cells
 -----------

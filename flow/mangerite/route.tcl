@@ -57,8 +57,9 @@ report_stage "global route"
 set hold_margin 0.10
 # The scan enable is freed for the slew repairs too, since its tree reaches
 # every flop and clock gate, and slew is repaired again after hold buffers.
-# The repairs keep 30% of the slew limit in hand, because the sign-off
-# extraction read up to 34% more slew than the global routes on a few nets.
+# The repairs keep 30% of every slew limit in hand. Near the limit, sign-off
+# read up to 1.39 times the global-route slew on nets of up to 400 um, and
+# up to 1.67 times on longer ones, which the routed slew fix takes up.
 set slew_margin 30
 global_route -start_incremental
 set test_controls [get_ports {scan_en}]

@@ -1,0 +1,23 @@
+# Transition limit study
+# The cell-table study reads the routed netlist's cells. The margin study
+# compares the slow-corner slews of the global routes with those of the
+# sign-off extraction of the whole run named by SLEW_RUN.
+SLEW_DIR := $(BUILD)/slew_limits
+SLEW_RUN ?= $(SIGNOFF_OUT)/mangerite-reva
+.PHONY: slew-tables slew-margin
+slew-tables: $(FINAL)/$(DESIGN).v scripts/slew_tables.py
+	@mkdir -p $(SLEW_DIR)
+	python3 scripts/slew_tables.py --netlist $< --out $(SLEW_DIR)
+
+slew-margin: $(OUT)/5_route.odb scripts/slew_margin.py $(FLOW_DIR)/slew_dump.tcl
+	@mkdir -p $(SLEW_DIR)
+	@test -f $(SLEW_RUN)/layout/final.odb || { echo "slew-margin: no sign-off layout in $(SLEW_RUN)"; exit 1; }
+	SLEW_DB=$(OUT)/5_1_global_route.odb SLEW_OUT=$(SLEW_DIR)/global_route_slews.tsv \
+		$(PNR_RUN) $(FLOW_DIR)/slew_dump.tcl > $(SLEW_DIR)/global_route_slews.log 2>&1 \
+		|| { tail -20 $(SLEW_DIR)/global_route_slews.log; exit 1; }
+	SLEW_DB=$(SLEW_RUN)/layout/final.odb SLEW_SPEF=$(SLEW_RUN)/parasitics/slow_1p08V_125C.spef \
+		SLEW_LENGTHS=$(SLEW_DIR)/routed_lengths.csv SLEW_OUT=$(SLEW_DIR)/signoff_slews.tsv \
+		openroad -no_init -exit -threads $(THREADS) $(FLOW_DIR)/slew_dump.tcl > $(SLEW_DIR)/signoff_slews.log 2>&1 \
+		|| { tail -20 $(SLEW_DIR)/signoff_slews.log; exit 1; }
+	python3 scripts/slew_margin.py $(SLEW_DIR)/global_route_slews.tsv $(SLEW_DIR)/signoff_slews.tsv \
+		$(SLEW_DIR)/routed_lengths.csv --out $(SLEW_DIR)/slew_margin.txt
