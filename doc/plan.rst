@@ -60,6 +60,18 @@ with low corner (*r0*, *g0*, *b0*) each bank reads the one column (*r*, *g*)
 of the cell that has its parity, so one read of each bank gives all eight
 corners *C*\ (*dr*, *dg*, *db*).
 
+The blend below takes its corners from three of the four columns: (0, 0) and
+(1, 1) always, (1, 0) where *pr* >= *pg* and (0, 1) otherwise. The bank of the
+fourth column is not read (``A_MEN`` low), and its capture flops do not load.
+Its enable is formed in E4 from the rounded fractions with the same tie rule,
+so it reaches the macro with the address. At equal fractions the skipped
+column's weight is zero, so the rule for ties changes no output. One read of
+a 256x64 bank takes 49.6 pJ and a cycle with ``A_MEN`` low 0.31 pJ, so the
+skip saves about 6.9 mW at 140 Mpixel/s. Table writes and read-back keep their
+own enables, and scan shift holds every ``A_MEN`` low. An assertion in the RTL
+fails the simulation if the blend takes a corner from a bank that was not
+read.
+
 The tetrahedral blend of each of the three values takes the first case that
 holds, with *pr*, *pg*, *pb* the fractions and *Cxyz* written for *C*\ (x, y,
 z):
@@ -300,6 +312,20 @@ all placed cells                         33,626
 The 336 spares are 1.0% of the placed cells. The sign-off checks of
 equivalence, structure and crossings pass with the spares in place, so none of
 them is listed for sign-off.
+
+Macro ties
+----------
+
+Each macro's BIST port is tied low and its ``A_DLY`` high. Synthesis drives
+all constant pins from one tie cell of each value, and the placement repair
+gave each pin a tie cell of its own, 1,008 in all. The floorplan step now
+gives one tie cell to each run of adjacent constant pins of one value along a
+macro's pin edge. A run ends at eight pins (the library's default fanout
+limit) or at a span of 50 um, which takes the eight BIST pins of four data
+bits (39.3 um). The tie is fixed beside the middle of its run, in the first
+row past the two rows of capture flops, and its net is kept from every
+repair, so no buffer lands on it. A 256x64 bank has 19 ties and a 256x48 bank
+15, 136 in all.
 
 Size and curve node count
 -------------------------

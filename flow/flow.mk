@@ -13,7 +13,7 @@ PICTURE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 FLOORPLAN_INPUTS := $(NETLIST_SYNTH) $(LAYOUT_CONSTRAINTS) tools/tools.mk \
 	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/$(DESIGN)_reva.pins \
-	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl $(wildcard tools/hooks/floorplan.tcl)
+	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/ties.tcl $(wildcard tools/hooks/floorplan.tcl)
 PLACE_INPUTS := $(OUT)/2_floorplan.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
 	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/spares.tcl $(wildcard tools/hooks/place.tcl)
 
@@ -40,7 +40,7 @@ $(OUT)/2_floorplan.odb: $(call stamp,floorplan,$(FLOORPLAN_INPUTS))
 	@echo "floorplan: $(DESIGN) at $(THREADS) threads"
 	$(LAYOUT_ENV) $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl > $(OUT)/logs/2_floorplan.log 2>&1 \
 		|| { tail -30 $(OUT)/logs/2_floorplan.log; exit 1; }
-	@grep -E "^(floorplan|pins|scan):|PSM-0040|^Design area" $(OUT)/logs/2_floorplan.log
+	@grep -E "^(floorplan|pins|ties|scan):|PSM-0040|^Design area" $(OUT)/logs/2_floorplan.log
 
 # Global placement, scan stitch, repair and legalization
 $(OUT)/3_place.odb: $(call stamp,place,$(PLACE_INPUTS))

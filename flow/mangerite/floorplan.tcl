@@ -137,6 +137,9 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max
 # Place pins
 source flow/mangerite/pins.tcl
 
+# Share the macro ties
+source flow/mangerite/ties.tcl
+
 # Swap flops for scan flops
 # This must come before the power grid, since the swap was seen to fail on a
 # built grid in this kit.

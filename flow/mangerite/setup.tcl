@@ -48,6 +48,14 @@ set spare_pitch 200.0
 set spare_reach 140.0
 set spare_mix {sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_nand2_2 1 sg13g2_nor2_2 1 sg13g2_mux2_2 1 sg13g2_sdfrbpq_1 1}
 
+# Macro ties
+# One tie cell drives a run of constant pins of a macro, within the library's
+# default fanout limit. The span takes the eight BIST pins of four data bits
+# (39.3 um at the bit pitch of 11.24 um) and keeps each pin within about
+# 25 um of its tie along the edge.
+set macro_tie_fanout 8
+set macro_tie_span 50.0
+
 # Routing
 set signal_layer_min Metal2
 set signal_layer_max Metal5
