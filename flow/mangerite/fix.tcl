@@ -65,8 +65,19 @@ if {[llength $resized]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  # Free the fixed cells that were resized
+  # A capture flop sized up in place overlapped its locked neighbour, so the
+  # resized fixed cells are legalized too and fixed again afterwards.
+  set freed {}
+  foreach inst $resized {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend freed $inst
+    }
+  }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst $freed { $inst setPlacementStatus FIRM }
   set nets {}
   foreach inst $resized {
     foreach iterm [$inst getITerms] {
