@@ -14,11 +14,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Transition limits
-# Clock pins are held to the third slew point of the cell tables, and data
-# pins to the top of the SRAM input-slew tables at the slow corner. The SRAM
-# pins keep their own library limits at the other corners.
+# Clock pins are held to the third slew point of the cell tables. Data pins
+# are held to 1.0 ns, inside the 0.64 to 1.26 ns step of the cell tables,
+# where linear interpolation of delay and transition errs by at most 15 ps at
+# every corner. SRAM inputs keep their Liberty limits (0.5952, 0.476 and
+# 0.38 ns at the slow, typical and fast corners), which are tighter.
 set_max_transition 0.17 -clock_path [all_clocks]
-set_max_transition 0.59 [current_design]
+set_max_transition 1.0 [current_design]
 
 # Test controls
 # Hold scan_en high, as the tester keeps every chain shifting in this mode.
