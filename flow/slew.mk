@@ -21,3 +21,15 @@ slew-margin: $(OUT)/5_route.odb scripts/slew_margin.py $(FLOW_DIR)/slew_dump.tcl
 		|| { tail -20 $(SLEW_DIR)/signoff_slews.log; exit 1; }
 	python3 scripts/slew_margin.py $(SLEW_DIR)/global_route_slews.tsv $(SLEW_DIR)/signoff_slews.tsv \
 		$(SLEW_DIR)/routed_lengths.csv --out $(SLEW_DIR)/slew_margin.txt
+
+# Release record figures
+# Placed cells by kind from a routed DEF, and power by group from a whole
+# sign-off run (KIND_DEF and POWER_RUN name others).
+KIND_DEF ?= $(FINAL)/$(DESIGN).def
+POWER_RUN ?= $(SIGNOFF_OUT)/$(DESIGN)-reva
+.PHONY: cells-by-kind power-by-group
+cells-by-kind:
+	python3 scripts/cells_by_kind.py $(KIND_DEF) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef
+
+power-by-group:
+	python3 scripts/power_by_group.py $(POWER_RUN)

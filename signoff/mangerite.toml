@@ -54,3 +54,16 @@ reason = "the pixel reset, asserted asynchronously and released through the rese
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "htrans[0] tells SEQ from NONSEQ and BUSY from IDLE, which a slave of single-word transfers does not need"
+
+# Release 1.1 power and area recovery, on the same outline, pins and function
+[[goal]]
+figure = "power_mw"
+max = 93.0
+
+[[goal]]
+figure = "placed_cells"
+max = 31500
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.3
