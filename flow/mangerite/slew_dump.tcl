@@ -1,4 +1,4 @@
-# Mangerite pin slews at the slow corner
+# Mangerite pin slews at one corner
 
 set design mangerite
 set db_file $::env(SLEW_DB)
@@ -10,10 +10,14 @@ set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set start [clock seconds]
 
-# Read the layout at the slow corner alone
-define_corners slow
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros { read_liberty -corner slow $sram_lib_dir/${macro}_slow_1p08V_125C.lib }
+# Read the layout at one corner alone
+set corner [expr {[info exists ::env(SLEW_CORNER)] ? $::env(SLEW_CORNER) : "slow"}]
+set corner_libs {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+if {![dict exists $corner_libs $corner]} { error "slew_dump: no corner $corner" }
+lassign [dict get $corner_libs $corner] cell_corner macro_corner
+define_corners $corner
+read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_${cell_corner}.lib
+foreach macro $macros { read_liberty -corner $corner $sram_lib_dir/${macro}_${macro_corner}.lib }
 read_db $db_file
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
