@@ -47,3 +47,9 @@ slew-classes: scripts/slew_classes.py $(FLOW_DIR)/slew_dump.tcl
 	done
 	python3 scripts/slew_classes.py slow=$(SLEW_DIR)/slews_slow.tsv typ=$(SLEW_DIR)/slews_typ.tsv \
 		fast=$(SLEW_DIR)/slews_fast.tsv --out $(SLEW_DIR)/slew_classes.txt
+
+# Tie nets by kind, with their routed wire (TIE_DB names another database)
+TIE_DB ?= $(OUT)/5_route.odb
+.PHONY: tie-wires
+tie-wires:
+	TIE_DB=$(TIE_DB) $(PNR_RUN) $(FLOW_DIR)/tie_wires.tcl 2>&1 | grep "^tie_wires:"
