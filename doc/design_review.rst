@@ -242,3 +242,44 @@ passing.
        on ``input_delay/func`` and ``output_delay/func``, and the port timing
        table of revision B (``make port-timing-revb``) catches the same
        fault (``runs/revb-eco.rst``)
+
+Release 1.1
+-----------
+
+The case P1 comes from the design review of the architecture plan, section
+Release 1.1 plan, which worked the plan's power and area recovery through the
+released RTL and the routed release 1.0 netlist. It found the gating of the
+unused 3D bank sound: the skipped column follows from the R and G fractions
+alone, its weight at equal fractions is zero, no unknown value of a bank
+that was not read reaches the blend, loads and read-back keep their own
+enables, and the enable's extra setup at the macro fits the E4 path's slack.
+One fault changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix in the plan
+     - Covered by
+   * - P1
+     - high
+     - The plan removed buffers behind tie cells, but the routed netlist has
+       none there: 1,008 of its 1,516 tie cells each drive one constant
+       macro pin. With the SRAM pins kept at their Liberty maximum, a looser
+       data limit removes at most about 1,270 of the 1,589 slew buffers,
+       which leaves at least 32,355 cells against 31,500. The plan also
+       listed the 0.59 ns data limit among the release 1.0 targets that it
+       keeps.
+     - A tie cell drives a run of adjacent constant pins of one macro, setup
+       repair's rebuffer cells and sizing on met paths are recovered, and
+       the placed count is given by kind before and after. The data limit
+       is the project's own and is derived again, with its reason.
+     - placed cells by kind in ``runs/recovery-1.1.rst``
+       (``make cells-by-kind``); the README's targets table; the goal on
+       ``placed_cells`` in every whole run. The ties fell to 136 on the
+       macros, and the setup repair cells fell with the data limit, from
+       3,908 to 2,503. Four further changes to the setup repair recovered
+       nothing more.

@@ -4,14 +4,14 @@ Mangerite-CME hand-off notes
 Mangerite-CME comes to you as one flat hardened block, ``mangerite``, in IHP
 SG13G2. Its outline is an L of 2,196.00 x 1,372.56 um, whose northeast notch
 of 1,098.24 x 823.62 um is left free for the halftoner's line buffer, with
-the inner corner at (1,097.76, 548.94). Revision A is signed off. Sign-off run
-``mangerite-reva`` ended in SIGNOFF PASS on its routed layout
-(``runs/closure-reva.rst``). Revision B is an ECO of that routed layout which
+the inner corner at (1,097.76, 548.94). These notes are of release 1.1
+(``runs/recovery-1.1.rst``). Revision A is signed off. Sign-off run
+``mangerite-reva`` ended in SIGNOFF PASS on its routed layout. Revision B is an ECO of that routed layout which
 moves only the 52 ink-out pins and keeps the power grid as it is. Its
 sign-off run ``mangerite-revb`` ended in SIGNOFF PASS as well
 (``runs/revb-eco.rst``). Unless a row names another source, every figure
 below is of the revision A layout that ``mangerite-reva`` signed off (DEF
-SHA-256 ``63182ec3...``, GDS ``e1c2801b...``).
+SHA-256 ``7bb6c8b8...``, GDS ``3a50cb9d...``).
 
 Views
 -----
@@ -182,18 +182,18 @@ mode ``func``, and mode ``shift`` gives the same figures in both sources.
 Clock  Corner            Mean arrival (ns),    Register range (ns),  Registers
                          sign-off              clock check
 ====== ================= ===================== ===================== ==========
-px_clk slow_1p08V_125C   1.774                 1.571 to 1.814        3,000
-px_clk typ_1p20V_25C     1.131                 1.027 to 1.174        3,000
-px_clk fast_1p32V_m40C   0.760                 0.707 to 0.807        3,000
-hclk   slow_1p08V_125C   0.585                 0.570 to 0.577        97
-hclk   typ_1p20V_25C     0.369                 0.360 to 0.367        97
-hclk   fast_1p32V_m40C   0.250                 0.245 to 0.251        97
+px_clk slow_1p08V_125C   1.579                 1.407 to 1.608        3,004
+px_clk typ_1p20V_25C     0.998                 0.909 to 1.052        3,004
+px_clk fast_1p32V_m40C   0.667                 0.624 to 0.728        3,004
+hclk   slow_1p08V_125C   0.552                 0.538 to 0.544        97
+hclk   typ_1p20V_25C     0.351                 0.343 to 0.349        97
+hclk   fast_1p32V_m40C   0.241                 0.236 to 0.241        97
 ====== ================= ===================== ===================== ==========
 
 The ``px_clk`` registers include the 42 spare flops. Each SRAM's ``A_CLK``
-arrives ahead of its capture flops by design, 0.120 to 0.263 ns at the slow
-corner and 0.047 to 0.108 ns at the fast one (clock check). The port
-registers lie within 0.112 ns of the ``px_clk`` mean and 0.005 ns of the
+arrives ahead of its capture flops by design, 0.124 to 0.202 ns at the slow
+corner and 0.047 to 0.083 ns at the fast one (clock check). The port
+registers lie within 0.115 ns of the ``px_clk`` mean and 0.005 ns of the
 ``hclk`` mean at every corner (``clocks`` check of ``mangerite-reva``).
 
 Port timing
@@ -215,46 +215,46 @@ ports 50% of the ``hclk`` period. The table is of the revision A layout.
 Port group            Dir  Budget     Worst setup slack    Worst hold slack
                            (ns)       (ns)                 (ns)
 ===================== ==== ========== ==================== ==================
-``px_in_valid``       in   2.856      1.920                0.227
-``px_in_data``        in   2.856      3.027 (``[32]``)     0.185 (``[34]``)
-``px_in_mark``        in   2.856      2.157 (``[0]``)      0.178 (``[0]``)
-``ink_out_ready``     in   2.856      1.951                0.269
-``px_in_ready``       out  2.856      3.387                0.201
-``ink_out_valid``     out  2.856      3.283                0.236
-``ink_out_data``      out  2.856      3.161 (``[10]``)     0.174 (``[39]``)
-``ink_out_mark``      out  2.856      3.299 (``[1]``)      0.223 (``[0]``)
-AHB inputs            in   5.000      3.115 (``hready``)   0.142 (``hresetn``)
-AHB outputs           out  5.000      2.394 (``hresp``)    0.196 (``hrdata[6]``)
+``px_in_valid``       in   2.856      1.853                0.283
+``px_in_data``        in   2.856      3.062 (``[28]``)     0.134 (``[11]``)
+``px_in_mark``        in   2.856      2.240 (``[0]``)      0.163 (``[1]``)
+``ink_out_ready``     in   2.856      2.308                0.262
+``px_in_ready``       out  2.856      3.268                0.243
+``ink_out_valid``     out  2.856      3.139                0.274
+``ink_out_data``      out  2.856      3.229 (``[1]``)      0.175 (``[40]``)
+``ink_out_mark``      out  2.856      3.264 (``[0]``)      0.234 (``[1]``)
+AHB inputs            in   5.000      2.583 (``hready``)   0.145 (``hresetn``)
+AHB outputs           out  5.000      2.310 (``hresp``)    0.197 (``hrdata[31]``)
 ===================== ==== ========== ==================== ==================
 
 Revision B gives the pixel ports 50% and keeps the AHB ports at 50%. The
 table is of the revision B layout, from its own port timing report
 (``make port-timing-revb``, ``build/mangerite-revb/reports/port_timing.rpt``).
 The revision A layout timed with the revision B constraints kept at least
-1.206 ns (``px_in_valid``) on every pixel port, so it kept at least 10% of
+1.139 ns (``px_in_valid``) on every pixel port, so it kept at least 10% of
 the period spare at its own budget.
 
 ===================== ==== ========== ==================== ==================
 Port group            Dir  Budget     Worst setup slack    Worst hold slack
                            (ns)       (ns)                 (ns)
 ===================== ==== ========== ==================== ==================
-``px_in_valid``       in   3.570      1.185                0.226
-``px_in_data``        in   3.570      2.310 (``[32]``)     0.185 (``[34]``)
-``px_in_mark``        in   3.570      1.426 (``[0]``)      0.179 (``[0]``)
-``ink_out_ready``     in   3.570      1.140                0.302
-``px_in_ready``       out  3.570      2.669                0.201
-``ink_out_valid``     out  3.570      2.411                0.285
-``ink_out_data``      out  3.570      2.162 (``[17]``)     0.225 (``[42]``)
-``ink_out_mark``      out  3.570      2.420 (``[1]``)      0.271 (``[0]``)
-AHB inputs            in   5.000      3.105 (``hready``)   0.144 (``hresetn``)
-AHB outputs           out  5.000      2.383 (``hresp``)    0.197 (``hrdata[6]``)
+``px_in_valid``       in   3.570      1.119                0.284
+``px_in_data``        in   3.570      2.347 (``[28]``)     0.134 (``[11]``)
+``px_in_mark``        in   3.570      1.510 (``[0]``)      0.162 (``[1]``)
+``ink_out_ready``     in   3.570      1.467                0.307
+``px_in_ready``       out  3.570      2.553                0.242
+``ink_out_valid``     out  3.570      2.270                0.322
+``ink_out_data``      out  3.570      2.364 (``[15]``)     0.224 (``[10]``)
+``ink_out_mark``      out  3.570      2.368 (``[0]``)      0.261 (``[1]``)
+AHB inputs            in   5.000      2.556 (``hready``)   0.144 (``hresetn``)
+AHB outputs           out  5.000      2.286 (``hresp``)    0.198 (``hrdata[31]``)
 ===================== ==== ========== ==================== ==================
 
 The report leaves out ``htrans[0]``, which reaches no register, and the
 ports below, which the slack items of ``mangerite-reva`` time. ``px_rst_n``
 has a budget of 2.856 ns in both revisions and is bounded to one ``px_clk`` period with no hold
 check, because it is asserted asynchronously and released through the reset
-synchronizer (recovery slack 1.774 ns, slow corner). The scan ports take 40%
+synchronizer (recovery slack 1.771 ns, slow corner). The scan ports take 40%
 of their chain's clock in mode ``func`` and 50% of the 20 ns shift period in
 mode ``shift``.
 
@@ -332,7 +332,8 @@ Power and IR drop
 
 Power and IR drop are judged over a window of steady streaming at full rate
 in the workload run of the testbench, from 324,138 to 395,181 ns (9,950
-``px_clk`` cycles), where every pixel reads all eight SRAMs. The figures are
+``px_clk`` cycles), where every pixel reads the four split SRAMs and three of
+the four 3D SRAMs. The figures are
 from sign-off run ``mangerite-reva`` at the typical corner (1.20 V, 25 C) in
 mode ``func`` (``build/signoff/mangerite-reva/report.json``, with the
 averages from its ``ir/VDD.log`` and ``ir/VSS.log``).
@@ -340,22 +341,24 @@ averages from its ``ir/VDD.log`` and ``ir/VSS.log``).
 =========================== =============================================
 Figure                      Value
 =========================== =============================================
-total power                 99.23 mW
-internal / switching        77.92 / 21.30 mW
+total power                 89.74 mW
+internal / switching        69.87 / 19.87 mW
 leakage                     0.008 mW
-clock network               7.44 mW
-sequential / combinational  22.20 / 20.43 mW
-SRAM macros                 49.15 mW
-energy over the window      7,049.8 nJ in 71,043 ns
-IR drop, VDD                1.07 mV worst (0.089%), 0.363 mV average
-IR drop, VSS                2.58 mV worst (0.215%), 0.365 mV average
+clock network               7.27 mW
+sequential / combinational  22.25 / 17.99 mW
+SRAM macros                 42.24 mW
+energy over the window      6,375.7 nJ in 71,043 ns
+IR drop, VDD                1.29 mV worst (0.107%), 0.346 mV average
+IR drop, VSS                1.44 mV worst (0.120%), 0.344 mV average
 =========================== =============================================
 
 The drop limit is 3% per rail. The drop is static, with ideal supplies at
 the 43 pin shapes of each net (section Supply pins). The worst VDD point is
-at (1,014.5, 695.2) and the worst VSS point at (812.1, 933.4), both in the
-west column. The macro power agrees with the macros' Liberty read energy
-times 140.06 Mpixel/s, 49.00 mW for the eight (``runs/power-window.rst``).
+at (882.5, 340.2) and the worst VSS point at (1,052.6, 661.7), near the inner
+corner. The macro power agrees with the macros' Liberty read energy times
+140.06 Mpixel/s for seven reads and one idle 3D bank a pixel, 42.09 mW
+(``runs/power-window.rst`` gives the read energies, ``runs/recovery-1.1.rst``
+the skipped bank).
 
 Worst paths
 -----------
@@ -372,32 +375,32 @@ endpoints of each mode and check are listed in ``runs/worst-paths-reva.rst``.
      - To
      - Class
    * - ``func``, setup, slow
-     - +0.681
-     - ``u_split.g_ink[5].row_e12[0][1]``
-     - ``u_split.g_ink[5].row_term_e13[17]``
-     - split blend
+     - +0.484
+     - ``u_split.limit_e14[2]``
+     - ``u_limit.g_ink[4].product_e15[8]``
+     - ink limit
    * - ``func``, hold, fast
-     - +0.046
-     - ``u_loader.copy_data[14]``
-     - ``u_split.u_bank0.u_sram/A_DIN[46]``
-     - SRAM write data
+     - +0.051
+     - ``u_loader.copy_index[2]``
+     - ``u_split.u_bank1.u_sram/A_BM[38]``
+     - SRAM byte mask
    * - ``shift``, setup, slow
-     - +6.154
+     - +5.540
      - ``px_rst_n``
-     - ``u_loader.split_men[0]``
+     - ``u_loader.split_men[1]``
      - scan
    * - ``shift``, hold, fast
-     - +0.086
-     - ``scan_in[3]``
-     - ``u_flow.valid[7]/SCD``
+     - +0.085
+     - ``px_in_data[11]``
+     - ``u_flow.pixel[11]``
      - scan
 
-The ten worst setup paths in mode ``func`` are all in the split blend, at
-+0.68 to +0.82 ns, and nine of them start at bit ``row_e12[0][1]`` of ink 0
-or ink 5, whose fanout passes a weak ``xor2_1`` and three buffers
-(``runs/closure-reva.rst``). Eight of the ten worst hold paths end at SRAM
-data inputs, where the loader's write data meets the macro's hold time of
-about 0.36 ns. These paths are internal, so nothing at the top changes them.
+Eight of the ten worst setup paths in mode ``func`` start at bit
+``limit_e14[2]`` of the split lookup and end in the ink limit's products, at
++0.48 to +0.57 ns. All ten worst hold paths end at SRAM data and mask inputs
+of the split banks, where the loader's write data and index meet the macro's
+hold time of about 0.36 ns. These paths are internal, so nothing at the top
+changes them.
 
 Spare cells
 -----------
@@ -418,7 +421,7 @@ Cell                          Count Use
 tie cells                     126   hold the spare inputs (84 low, 42 high)
 ============================= ===== ==================================================
 
-The 336 spare gates and flops are 1.0% of the 33,626 placed cells. The
+The 336 spare gates and flops are 1.1% of the 31,254 placed cells. The
 groups are spread over the standard-cell area so that every point of it lies
 within 150 um of a group (``make check-place``). The instances are named
 ``spare_<group>_<cell>_<index>`` (for example ``spare_24_buf_4_0``), and
@@ -432,8 +435,10 @@ output to its loads. The base layers stay as they are, so only metal and via
 masks change. A spare flop must also be stitched into a chain if it is to be
 scanned. The changed netlist then needs a new equivalence check against the
 RTL, changed too where the function changes, and a new sign-off run. The
-revision B ECO works this way: it hooked the spare buffer
-``spare_24_buf_4_0`` into ``ink_out_data[17]`` (``runs/revb-eco.rst``).
+revision B ECO of release 1.0 worked this way: it hooked the spare buffer
+``spare_24_buf_4_0`` into ``ink_out_data[17]`` (``runs/revb-eco.rst``). In
+release 1.1 the moved ports meet their limits unbuffered, and no spare is
+used.
 
 What was not checked
 --------------------

@@ -305,11 +305,11 @@ Placed cells of revision A (routed)      Cells
 ======================================== ========
 spare gates and flops (42 groups)        336
 spare tie cells                          126
-all other cells                          33,164
-all placed cells                         33,626
+all other cells                          30,792
+all placed cells                         31,254
 ======================================== ========
 
-The 336 spares are 1.0% of the placed cells. The sign-off checks of
+The 336 spares are 1.1% of the placed cells. The sign-off checks of
 equivalence, structure and crossings pass with the spares in place, so none of
 them is listed for sign-off.
 

@@ -102,6 +102,16 @@ run and is written by ``signoff run --record``.
      - 0
      - 491,345
      - 33,626
+   * - `recovery-1.1 <recovery-1.1.rst>`_ (3D bank skip, shared macro
+       ties, transition limits by pin class, c4efadf)
+     - both revisions, SIGNOFF PASS in the whole runs
+     - +0.484 (A and B)
+     - 0
+     - +0.051 (A), +0.050 (B)
+     - \-
+     - 0
+     - 468,625
+     - 31,254
 
 Other records: `router-markers <router-markers.rst>`_ (the router's markers at
 the ink-out pins), `power-window <power-window.rst>`_ (power over the

@@ -9,10 +9,14 @@ released GDS, by the command that ``make drc-extra`` runs (``signoff run signoff
 ======== ================================ ====================== ===========
 Revision GDS (SHA-256)                    Output                 Result
 ======== ================================ ====================== ===========
-A        ``e1c2801b...`` (commit dc65656) build/signoff/         PASS, 3 of 3
+A, 1.0   ``e1c2801b...`` (commit dc65656) build/signoff/         PASS, 3 of 3
                                           reva-drc-extra         items, 779 s
-B        ``e36483b3...`` (commit 1f5311c) build/signoff/         PASS, 3 of 3
+B, 1.0   ``e36483b3...`` (commit 1f5311c) build/signoff/         PASS, 3 of 3
                                           revb-drc-extra         items, 1107 s
+A, 1.1   ``3a50cb9d...`` (commit c4efadf) build/signoff/         PASS, 3 of 3
+                                          drc-extra-reva         items, 887 s
+B, 1.1   ``de1c543d...`` (commit c4efadf) build/signoff/         PASS, 3 of 3
+                                          drc-extra-revb         items, 886 s
 ======== ================================ ====================== ===========
 
 From the revision A run::
@@ -23,7 +27,9 @@ From the revision A run::
 
 The clean build of release 1.0 (commit ec6798c) wrote both GDS files again
 with the same SHA-256 sums, so these runs hold for it and were not repeated.
+Release 1.1 changed both layouts, so both revisions ran again on the GDS of
+the whole runs in ``runs/recovery-1.1.rst``.
 
-Every marker database of both runs (front end, back end, wells and the six
-extra decks) holds no item, so no rule broke and none is listed. The kit's
+Every marker database of all four runs (front end, back end, wells and the
+six extra decks) holds no item, so no rule broke and none is listed. The kit's
 macros are black boxes there, and density was not checked.
