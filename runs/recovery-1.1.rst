@@ -20,6 +20,9 @@ The release 1.1 figures come from the whole runs ``mangerite-reva`` and
 and with ``-D variant=revb``) on the layouts of commit c4efadf at
 ``THREADS=4``. Both ended in SIGNOFF PASS (30 and 32 checks), and every own
 check of both revisions passed. Revision B draws 89.83 mW and keeps +0.484 ns.
+A clean clone of the release commit, 51754a4, rebuilt both layouts byte for
+byte and passed ``make signoff THREADS=6`` (whole runs and own checks of both
+revisions) and ``make release`` (faults 8 of 8 and 11 of 11).
 
 3D bank left unread
 -------------------
@@ -91,6 +94,10 @@ above 400 um, with a worst of 2.20. The 30% margin covers nets up to about
 100 um, and the routed slew fix, which lists every pin over 85% of its limit
 on the extracted layout, takes up the longer ones. A margin by net length
 could not be set, because the timer refuses a transition limit on a pin.
+Set from the worst ratio of each length bin (21% below 50 um, 30% to
+100 um, 50% to 200 um and 55% above), it would have repaired 237 more nets
+at global route (536 load pins), all of which meet their limits at
+sign-off with the flat margin.
 
 The worst slews on the sign-off extraction (``make slew-classes``, test
 controls released, so the scan enable tree is included):
