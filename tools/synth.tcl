@@ -9,7 +9,7 @@ foreach word $argv {
         lappend rtl_files $word
     }
 }
-foreach key {OUT CURVE_NODES THREADS} {
+foreach key {OUT CURVE_NODES THREADS GRADE KIT_REF SDC_DIR} {
     if {![info exists setting($key)]} {
         error "synth.tcl needs $key=VALUE on its command line"
     }
@@ -19,14 +19,14 @@ if {![llength $rtl_files]} {
 }
 set out $setting(OUT)
 file mkdir $out
-puts "synth: CURVE_NODES=$setting(CURVE_NODES), $setting(THREADS) threads, writing $out"
+puts "synth: grade $setting(GRADE), CURVE_NODES=$setting(CURVE_NODES), $setting(THREADS) threads, writing $out"
 
 # Pin the thread count
 set_thread_count $setting(THREADS)
 
 # Read the slow corner libraries
 # The standard cells come first, since the first library sets the units.
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit $setting(KIT_REF)
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
@@ -61,8 +61,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Read the functional constraints
-read_sdc -read_dir /opt/signoff constraints/mangerite_func.sdc
+# Read the functional constraints at the speed grade's period
+# The grade's period and setup uncertainty come from the grades file, which the constraints read too.
+set GRADE $setting(GRADE)
+set ::env(GRADE) $setting(GRADE)
+source constraints/mangerite_grades.tcl
+read_sdc -read_dir $setting(SDC_DIR) constraints/mangerite_func.sdc
 
 # Add synthesis margin on px_clk
 # Map against 0.40 ns of setup uncertainty and a late derate of 1.10, to leave about 0.18 ns for the scan
@@ -75,7 +79,7 @@ set_timing_derate -late 1.10 -cell_delay
 synthesize -effort high -stages $out/stages
 
 # Restore the functional constraints for the reports
-set_clock_uncertainty -setup 0.2142 [get_clocks px_clk]
+set_clock_uncertainty -setup $px_setup_uncertainty [get_clocks px_clk]
 set_timing_derate -late 1.05 -cell_delay
 
 # Write the netlist and the hints for equivalence

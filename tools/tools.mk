@@ -26,7 +26,7 @@ VARIANT_DIR := $(if $(filter 17,$(CURVE_NODES)),$(OUT),$(BUILD)/$(DESIGN)-n$(CUR
 SYNTH_DIR := $(VARIANT_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_INPUTS := $(RTL) tools/synth.tcl scripts/count_cells.py \
-	constraints/mangerite_func.sdc constraints/mangerite_func_body.tcl
+	constraints/mangerite_func.sdc constraints/mangerite_func_body.tcl constraints/mangerite_grades.tcl
 
 .PHONY: synth cell-count eqcheck
 synth: $(SYNTH_NETLIST)
@@ -35,7 +35,8 @@ $(SYNTH_NETLIST): $(call stamp,synth-n$(CURVE_NODES),$(SYNTH_INPUTS))
 	@mkdir -p $(@D)
 	@echo "synth: $(DESIGN), CURVE_NODES=$(CURVE_NODES), $(THREADS) threads"
 	/usr/bin/time -f "synth: %e s wall, %M kB peak" -o $(@D)/runtime.txt \
-		$(SYNTH) tools/synth.tcl OUT=$(@D) CURVE_NODES=$(CURVE_NODES) THREADS=$(THREADS) $(RTL) \
+		$(SYNTH) tools/synth.tcl OUT=$(@D) CURVE_NODES=$(CURVE_NODES) THREADS=$(THREADS) \
+		GRADE=$(GRADE) KIT_REF=$(KIT_REF) SDC_DIR=$(SIGNOFF_SDC_DIR) $(RTL) \
 		> $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]|PROOF-001|^synth:" $(@D)/synth.log
 	@cat $(@D)/runtime.txt
