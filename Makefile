@@ -7,12 +7,28 @@ SHELL := /bin/bash
 
 DESIGN := mangerite
 BUILD := build
-OUT := $(BUILD)/$(DESIGN)
 THREADS ?= 8
+
+# Speed grade
+# Grade 140 is the 140 MHz grade of release 1.1 and builds in build/mangerite;
+# another grade builds in folders of its own (make GRADE=160). The grade's
+# clock period and uncertainty stand in constraints/mangerite_grades.tcl,
+# which every tool that reads the constraints takes by GRADE.
+GRADES := 140 160
+GRADE ?= 140
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of the grades $(GRADES))
+endif
+export GRADE
+GRADE_SUFFIX := $(if $(filter 140,$(GRADE)),,-$(GRADE))
+OUT := $(BUILD)/$(DESIGN)$(GRADE_SUFFIX)
+STAMPS := $(BUILD)/stamps$(GRADE_SUFFIX)
 
 # Installed kit and flow platform
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+# Helper procedures of the sign-off command, which the constraints source
+SIGNOFF_SDC_DIR ?= /opt/signoff
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -20,9 +36,9 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 # A stamp is rewritten only when the digest of its inputs changes, so a stage is
 # redone after a change of content and never after a mere touch or a fresh clone.
 # Usage: a target depends on $(call stamp,NAME,FILES) and on nothing else of FILES.
-stamp = $(BUILD)/stamps/$(1).md5$(eval $(call stamp_rule,$(1),$(2)))
+stamp = $(STAMPS)/$(1).md5$(eval $(call stamp_rule,$(1),$(2)))
 define stamp_rule
-$(BUILD)/stamps/$(1).md5: FORCE
+$(STAMPS)/$(1).md5: FORCE
 	@mkdir -p $$(@D)
 	@cat $(2) | md5sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $(1) changed"; fi
@@ -43,9 +59,11 @@ include flow/pictures.mk
 include flow/slew.mk
 
 # Sign-off command
+# Each grade has its own configuration, and its runs are named after it.
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX).toml
 SIGNOFF_OUT := $(BUILD)/signoff
+RUN_NAME := $(DESIGN)$(GRADE_SUFFIX)
 
 # Continuous integration
 # The function checks, the flow through placement with its own checks, the
@@ -76,26 +94,34 @@ test-early: $(OUT)/3_place.def
 test-floorplan: check-floorplan
 
 # Whole sign-off
-# Rebuilds every stage from the committed files, runs the sign-off command and
-# the project's own checks. A failing own check is reported as pending while
+# Rebuilds every stage of both grades from the committed files, runs the
+# sign-off command and the project's own checks. The grades build side by
+# side with make -j 2, each at THREADS threads; 'make signoff-grade' builds
+# and judges the grade that GRADE names. A failing own check is reported as pending while
 # its key stands in signoff/pending. The clock check writes the extracted
 # parasitics that the port timing reads, so it runs first.
 own_check = if $(MAKE) --no-print-directory $(1); then echo "own check $(1): pass"; \
 	elif grep -qE '^$(1)[[:space:]]' signoff/pending 2>/dev/null; then echo "own check $(1): FAIL, listed as pending"; \
 	else echo "own check $(1): FAIL"; exit 1; fi
 
-.PHONY: signoff signoff-reva signoff-revb own-checks own-checks-revb release drc-extra
-signoff: signoff-reva signoff-revb
-	$(MAKE) --no-print-directory own-checks own-checks-revb
+.PHONY: signoff signoff-grade signoff-reva signoff-revb own-checks own-checks-revb release release-grade drc-extra
+signoff: $(addprefix signoff-grade-,$(GRADES))
+
+signoff-grade-%:
+	$(MAKE) --no-print-directory -j 1 signoff-grade GRADE=$*
+
+signoff-grade:
+	$(MAKE) --no-print-directory -j 1 signoff-reva signoff-revb
+	$(MAKE) --no-print-directory -j 1 own-checks own-checks-revb
 
 signoff-reva: gds
 	$(MAKE) --no-print-directory views-reva
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)-reva
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(RUN_NAME)-reva
 
 signoff-revb: gds
 	$(MAKE) --no-print-directory eco revb-gds
 	$(MAKE) --no-print-directory views-revb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)-revb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS) --out $(SIGNOFF_OUT)/$(RUN_NAME)-revb
 
 own-checks:
 	@$(call own_check,check-place)
@@ -115,12 +141,17 @@ own-checks-revb:
 	@$(call own_check,check-scan-revb)
 	@$(call own_check,check-lef-notch-revb)
 
-# Release runs of both revisions, with every check and nothing open
-release:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(SIGNOFF_OUT)/release-reva
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb --release -j $(THREADS) --out $(SIGNOFF_OUT)/release-revb
+# Release runs of both grades and revisions, with every check and nothing open
+release: $(addprefix release-grade-,$(GRADES))
 
-# DRC with the kit's extra rules, once on each released layout
+release-grade-%:
+	$(MAKE) --no-print-directory -j 1 release-grade GRADE=$*
+
+release-grade:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(SIGNOFF_OUT)/release$(GRADE_SUFFIX)-reva
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb --release -j $(THREADS) --out $(SIGNOFF_OUT)/release$(GRADE_SUFFIX)-revb
+
+# DRC with the kit's extra rules, once on each released layout of the grade
 drc-extra:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D decks=extra --only drc -j $(THREADS) --out $(SIGNOFF_OUT)/drc-extra-reva
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -D decks=extra --only drc -j $(THREADS) --out $(SIGNOFF_OUT)/drc-extra-revb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D decks=extra --only drc -j $(THREADS) --out $(SIGNOFF_OUT)/drc-extra$(GRADE_SUFFIX)-reva
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -D decks=extra --only drc -j $(THREADS) --out $(SIGNOFF_OUT)/drc-extra$(GRADE_SUFFIX)-revb

@@ -4,10 +4,10 @@ if {![info exists pixel_share]} {
     error "set pixel_share before sourcing the functional constraints"
 }
 
-# Pixel clock
-set px_period 7.14
+# Pixel clock at the speed grade's period
+source [file join [file dirname [info script]] mangerite_grades.tcl]
 create_clock -name px_clk -period $px_period [get_ports px_clk]
-set_clock_uncertainty -setup 0.2142 [get_clocks px_clk]
+set_clock_uncertainty -setup $px_setup_uncertainty [get_clocks px_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks px_clk]
 
 # Fabric clock
@@ -92,8 +92,7 @@ set_false_path -hold -from [get_ports px_rst_n]
 
 # Clock domain crossings
 # Every crossing ends in a two-flop synchronizer or in held words that a synchronized handshake qualifies.
-# The bound stays below the shorter period, so the bits of a held word settle within one cycle of either clock.
-set crossing_bound 7.0
+# The bound, from the speed grade, stays below the shorter period, so the bits of a held word settle within one cycle of either clock.
 # Bound px_clk to hclk (status, acknowledge, read data).
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks px_clk] -to [get_clocks hclk]
 # Leave hold out of px_clk to hclk, since the receiving synchronizer absorbs it.

@@ -4,7 +4,7 @@
 # as they are. REVB_FROM may name another folder that holds 5_route.odb,
 # 5_route.spef and scan_chains.txt of revision A, such as a copy.
 
-REVB := $(BUILD)/$(DESIGN)-revb
+REVB := $(BUILD)/$(DESIGN)$(GRADE_SUFFIX)-revb
 REVB_FROM ?= $(OUT)
 REVB_FINAL := $(REVB)/final
 REVB_PINS := $(FLOW_DIR)/$(DESIGN)_revb.pins
@@ -27,7 +27,7 @@ $(REVB)/5_route.odb: $(call stamp,eco,$(ECO_INPUTS))
 	@grep -E "^(eco|markers):" $(REVB)/logs/6_eco.log
 
 $(REVB_FINAL)/$(DESIGN).def $(REVB_FINAL)/$(DESIGN).v $(REVB_FINAL)/$(DESIGN).spef: $(REVB)/5_route.odb ;
-$(BUILD)/stamps/eco.md5: $(REVB_FROM)/5_route.odb
+$(STAMPS)/eco.md5: $(REVB_FROM)/5_route.odb
 
 # Merged layout and its picture, as for revision A
 $(REVB_FINAL)/$(DESIGN).gds: $(REVB_FINAL)/$(DESIGN).def scripts/merge_gds.py

@@ -6,7 +6,8 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 LAYOUT_LEFS := $(addprefix $(PLATFORM_LEF)/,sg13g2_tech.lef sg13g2_stdcell.lef \
 	RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef)
 LAYOUT_SDC := constraints/$(DESIGN)_func.sdc
-LAYOUT_CONSTRAINTS := $(wildcard constraints/$(DESIGN)_func*.sdc constraints/$(DESIGN)_func*.tcl constraints/$(DESIGN)_revb*.sdc)
+LAYOUT_CONSTRAINTS := $(wildcard constraints/$(DESIGN)_func*.sdc constraints/$(DESIGN)_func*.tcl constraints/$(DESIGN)_revb*.sdc) \
+	constraints/$(DESIGN)_grades.tcl
 LAYOUT_ENV := OUT_DIR=$(OUT) NETLIST=$(NETLIST_SYNTH) SDC=$(LAYOUT_SDC) \
 	REVB_SDC=constraints/$(DESIGN)_revb_func.sdc PIN_FILE=$(FLOW_DIR)/$(DESIGN)_reva.pins
 PICTURE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
@@ -111,7 +112,7 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/merge_gds.py
 		> $(OUT)/logs/6_picture.log 2>&1 || { tail -10 $(OUT)/logs/6_picture.log; exit 1; }
 
 # Picture of the routed layout for the documents
-PICTURE_PNG ?= doc/layout.png
+PICTURE_PNG ?= doc/layout$(GRADE_SUFFIX).png
 PICTURE_DEF ?= $(FINAL)/$(DESIGN).def
 .PHONY: picture
 picture:
@@ -120,11 +121,11 @@ picture:
 	@echo "picture: $(PICTURE_PNG) from $(PICTURE_DEF)"
 
 # Order the stamps behind the stages that make their inputs
-$(BUILD)/stamps/floorplan.md5: $(NETLIST_SYNTH)
-$(BUILD)/stamps/place.md5: $(OUT)/2_floorplan.odb
-$(BUILD)/stamps/cts.md5: $(OUT)/3_place.odb
-$(BUILD)/stamps/route.md5: $(OUT)/4_cts.odb
-$(BUILD)/stamps/fix.md5: $(OUT)/5_2_route.odb
+$(STAMPS)/floorplan.md5: $(NETLIST_SYNTH)
+$(STAMPS)/place.md5: $(OUT)/2_floorplan.odb
+$(STAMPS)/cts.md5: $(OUT)/3_place.odb
+$(STAMPS)/route.md5: $(OUT)/4_cts.odb
+$(STAMPS)/fix.md5: $(OUT)/5_2_route.odb
 
 # Checks of the placed design
 check-place: $(OUT)/3_place.odb

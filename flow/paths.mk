@@ -1,6 +1,6 @@
 # Worst-path record of a sign-off run
 
-SIGNOFF_RUN ?= build/signoff/mangerite-reva
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(RUN_NAME)-reva
 RECORD ?= runs/worst-paths-reva.rst
 PATHS_DIR_DEFAULT = $(BUILD)/paths/$(notdir $(SIGNOFF_RUN))
 PATHS_DIR ?= $(PATHS_DIR_DEFAULT)

@@ -7,10 +7,10 @@ notch_picture = $(KLAYOUT_PYTHON) scripts/notch_picture.py --gds $(1) --def $(1:
 	--window $(NOTCH_WINDOW) --title "Mangerite-CME $(2)" --out $(3)
 
 .PHONY: notch-pictures
-notch-pictures: doc/notch-reva.png doc/notch-revb.png
+notch-pictures: doc/notch-reva$(GRADE_SUFFIX).png doc/notch-revb$(GRADE_SUFFIX).png
 
-doc/notch-reva.png: $(FINAL)/$(DESIGN).gds scripts/notch_picture.py
+doc/notch-reva$(GRADE_SUFFIX).png: $(FINAL)/$(DESIGN).gds scripts/notch_picture.py
 	$(call notch_picture,$<,revision A,$@)
 
-doc/notch-revb.png: $(REVB_FINAL)/$(DESIGN).gds scripts/notch_picture.py
+doc/notch-revb$(GRADE_SUFFIX).png: $(REVB_FINAL)/$(DESIGN).gds scripts/notch_picture.py
 	$(call notch_picture,$<,revision B,$@)

@@ -2,12 +2,12 @@
 # The cell-table study reads the routed netlist's cells. The margin study
 # compares the slow-corner slews of the global routes with those of the
 # sign-off extraction of the whole run named by SLEW_RUN.
-SLEW_DIR := $(BUILD)/slew_limits
-SLEW_RUN ?= $(SIGNOFF_OUT)/mangerite-reva
+SLEW_DIR := $(BUILD)/slew_limits$(GRADE_SUFFIX)
+SLEW_RUN ?= $(SIGNOFF_OUT)/$(RUN_NAME)-reva
 .PHONY: slew-tables slew-margin
 slew-tables: $(FINAL)/$(DESIGN).v scripts/slew_tables.py
 	@mkdir -p $(SLEW_DIR)
-	python3 scripts/slew_tables.py --netlist $< --out $(SLEW_DIR)
+	python3 scripts/slew_tables.py --netlist $< --lib-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lib --out $(SLEW_DIR)
 
 slew-margin: $(OUT)/5_route.odb scripts/slew_margin.py $(FLOW_DIR)/slew_dump.tcl
 	@mkdir -p $(SLEW_DIR)
@@ -26,7 +26,7 @@ slew-margin: $(OUT)/5_route.odb scripts/slew_margin.py $(FLOW_DIR)/slew_dump.tcl
 # Placed cells by kind from a routed DEF, and power by group from a whole
 # sign-off run (KIND_DEF and POWER_RUN name others).
 KIND_DEF ?= $(FINAL)/$(DESIGN).def
-POWER_RUN ?= $(SIGNOFF_OUT)/$(DESIGN)-reva
+POWER_RUN ?= $(SIGNOFF_OUT)/$(RUN_NAME)-reva
 .PHONY: cells-by-kind power-by-group
 cells-by-kind:
 	python3 scripts/cells_by_kind.py $(KIND_DEF) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef

@@ -6,8 +6,8 @@
 VIEW_REVISIONS ?= reva revb
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_DIR := $(BUILD)/views
-VIEWS_SOURCE_reva := $(BUILD)/$(DESIGN)
-VIEWS_SOURCE_revb := $(BUILD)/$(DESIGN)-revb
+VIEWS_SOURCE_reva := $(OUT)
+VIEWS_SOURCE_revb := $(REVB)
 VIEWS_FUNC_SDC_reva := constraints/$(DESIGN)_func.sdc
 VIEWS_FUNC_SDC_revb := constraints/$(DESIGN)_revb_func.sdc
 VIEWS_SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
@@ -41,11 +41,11 @@ $(1)_small := $(2)/$$(DESIGN).lef $$($(1)_libs) $$(addprefix $(2)/constraints/,$
 
 .PHONY: views-$(1) check-lef-notch-$(1) check-lef-notch-fault-$(1)
 views-$(1): $$($(1)_small)
-	rm -rf views/$(1)
-	@mkdir -p views/$(1)/constraints
-	cp $(2)/$$(DESIGN).lef $$($(1)_libs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256 views/$(1)/
-	cp $(2)/constraints/* views/$(1)/constraints/
-	@echo "views-$(1): small views copied to views/$(1), large views in $(2)"
+	rm -rf views/$(1)$$(GRADE_SUFFIX)
+	@mkdir -p views/$(1)$$(GRADE_SUFFIX)/constraints
+	cp $(2)/$$(DESIGN).lef $$($(1)_libs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256 views/$(1)$$(GRADE_SUFFIX)/
+	cp $(2)/constraints/* views/$(1)$$(GRADE_SUFFIX)/constraints/
+	@echo "views-$(1): small views copied to views/$(1)$$(GRADE_SUFFIX), large views in $(2)"
 
 # Digest of the inputs, rewritten only when their content changes
 $(2)/inputs.md5: FORCE
@@ -94,13 +94,13 @@ $(2)/MANIFEST.sha256: $$($(1)_large)
 
 # Notch check of the committed abstract (NOTCH_LEF checks another)
 check-lef-notch-$(1):
-	$$(NOTCH_CHECK) $$(or $$(NOTCH_LEF),views/$(1)/$$(DESIGN).lef)
+	$$(NOTCH_CHECK) $$(or $$(NOTCH_LEF),views/$(1)$$(GRADE_SUFFIX)/$$(DESIGN).lef)
 
 # The check must fail on a copy of the abstract with an obstruction planted in the notch
 check-lef-notch-fault-$(1):
 	@mkdir -p $(2)/faults
 	sed '/^  OBS/,/^  END/ s/^\(    LAYER Metal3 ;\)$$$$/\1\n      RECT  1500 900 1600 1000 ;/' \
-		views/$(1)/$$(DESIGN).lef > $(2)/faults/notch_obstruction.lef
+		views/$(1)$$(GRADE_SUFFIX)/$$(DESIGN).lef > $(2)/faults/notch_obstruction.lef
 	@if $$(NOTCH_CHECK) $(2)/faults/notch_obstruction.lef > $(2)/faults/notch_obstruction.log; then \
 		cat $(2)/faults/notch_obstruction.log; echo "check-lef-notch-fault-$(1): the check passed a planted obstruction"; exit 1; fi
 	@cat $(2)/faults/notch_obstruction.log
@@ -109,4 +109,4 @@ check-lef-notch-fault-$(1):
 	@echo "check-lef-notch-fault-$(1): the check failed on the planted obstruction, as it must"
 endef
 
-$(foreach revision,reva revb,$(eval $(call views_rules,$(revision),$(VIEWS_DIR)/$(revision),$(or $(VIEWS_SOURCE),$(VIEWS_SOURCE_$(revision))))))
+$(foreach revision,reva revb,$(eval $(call views_rules,$(revision),$(VIEWS_DIR)/$(revision)$(GRADE_SUFFIX),$(or $(VIEWS_SOURCE),$(VIEWS_SOURCE_$(revision))))))

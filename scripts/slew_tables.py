@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Interpolation error and internal energy over input slew in the cell tables
 
-Usage: python3 scripts/slew_tables.py [--netlist build/mangerite/final/mangerite.v] [--out build/slew_limits]
+Usage: python3 scripts/slew_tables.py --lib-dir LIBERTY_DIR [--netlist build/mangerite/final/mangerite.v] [--out build/slew_limits]
 """
 
 import argparse
@@ -13,7 +13,6 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from count_cells import parse_liberty, read_modules  # noqa: E402
 
-PLATFORM_LIB = Path("/opt/orfs/flow/platforms/ihp-sg13g2/lib")
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
 FAMILIES = ("delay", "transition", "constraint")
@@ -134,7 +133,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", help="routed netlist, to keep to the cells it uses")
     parser.add_argument("--top", default="mangerite")
-    parser.add_argument("--lib-dir", type=Path, default=PLATFORM_LIB)
+    parser.add_argument("--lib-dir", type=Path, required=True, help="folder of the standard cell Liberty files")
     parser.add_argument("--out", type=Path, default=Path("build/slew_limits"))
     options = parser.parse_args()
     options.out.mkdir(parents=True, exist_ok=True)

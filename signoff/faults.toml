@@ -7,37 +7,37 @@
 # Floorplan and scan check of the placed layout
 [[fault]]
 name = "floorplan_cell_in_notch"
-build = "python3 tests/faults/move_cell_into_notch.py build/mangerite/3_place.def --settings flow/mangerite/setup.tcl"
-command = "make check-floorplan -o build/mangerite/3_place.def -o build/mangerite/scan_chains.txt"
+build = "python3 tests/faults/move_cell_into_notch.py $build/3_place.def --settings flow/mangerite/setup.tcl"
+command = "make check-floorplan GRADE=$grade -o $build/3_place.def -o $build/scan_chains.txt"
 says = "lies in the notch"
-needs = ["build/mangerite/3_place.def", "build/mangerite/scan_chains.txt"]
+needs = ["$build/3_place.def", "$build/scan_chains.txt"]
 release = true
 
 # TopMetal2 spacing of the merged layout
 [[fault]]
 name = "tm2_close_wide_lines"
-build = "python3 tests/faults/add_tm2_pair.py build/mangerite/final/mangerite.gds --top mangerite"
-command = "make check-tm2 -o build/mangerite/final/mangerite.gds"
+build = "python3 tests/faults/add_tm2_pair.py $build/final/mangerite.gds --top mangerite"
+command = "make check-tm2 GRADE=$grade -o $build/final/mangerite.gds"
 says = "3.000 um to a line alongside"
-needs = ["build/mangerite/final/mangerite.gds"]
+needs = ["$build/final/mangerite.gds"]
 release = true
 
 # Port timing against the revision A budget
 [[fault]]
 name = "port_pixel_share_80"
 patch = "tests/faults/port_pixel_share_80.patch"
-command = "make port-timing THREADS=2 -o build/mangerite/5_route.odb"
+command = "make port-timing GRADE=$grade THREADS=2 -o $build/5_route.odb"
 says = "under revision A"
-needs = ["build/mangerite/5_route.odb", "build/mangerite/final/mangerite.spef"]
+needs = ["$build/5_route.odb", "$build/final/mangerite.spef"]
 release = true
 
 # Scan flush of the routed netlist
 [[fault]]
 name = "scan_skipped_flop"
-build = "python3 tests/faults/skip_scan_flop.py build/mangerite/final/mangerite.v --chains build/mangerite/scan_chains.txt --chain 3"
-command = "make check-scan SCAN_NETLIST=build/mangerite/final/mangerite.v -o build/mangerite/final/mangerite.v -o build/mangerite/scan_chains.txt"
+build = "python3 tests/faults/skip_scan_flop.py $build/final/mangerite.v --chains $build/scan_chains.txt --chain 3"
+command = "make check-scan GRADE=$grade SCAN_NETLIST=$build/final/mangerite.v -o $build/final/mangerite.v -o $build/scan_chains.txt"
 says = "FAIL chain 3"
-needs = ["build/mangerite/final/mangerite.v", "build/mangerite/scan_chains.txt"]
+needs = ["$build/final/mangerite.v", "$build/scan_chains.txt"]
 release = true
 
 # Four-state reset check of the RTL
@@ -53,10 +53,10 @@ release = true
 # The target checks the committed abstract unless NOTCH_LEF names another.
 [[fault]]
 name = "lef_notch_obstruction"
-build = '''sed -i '/^  OBS/,/^  END/ s/^    LAYER Metal5 ;/&\n      RECT  0 0 2196 1372.56 ;/' build/views/reva/mangerite.lef'''
-command = "make check-lef-notch-reva NOTCH_LEF=build/views/reva/mangerite.lef"
+build = '''sed -i '/^  OBS/,/^  END/ s/^    LAYER Metal5 ;/&\n      RECT  0 0 2196 1372.56 ;/' $reva_views_built/mangerite.lef'''
+command = "make check-lef-notch-reva GRADE=$grade NOTCH_LEF=$reva_views_built/mangerite.lef"
 says = "OBS Metal5 RECT 0 0 2196 1372.56 lies inside the notch"
-needs = ["build/views/reva/mangerite.lef"]
+needs = ["$reva_views_built/mangerite.lef"]
 release = true
 
 # Unused 3D bank left unread

@@ -1,51 +1,53 @@
 # Revision A parts
 
 [files]
-synth = "build/mangerite/synth/mangerite.v"
-def = "build/mangerite/final/mangerite.def"
-gds = "build/mangerite/final/mangerite.gds"
+synth = "$build/synth/mangerite.v"
+def = "$build/final/mangerite.def"
+gds = "$build/final/mangerite.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/mangerite_func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mangerite_shift.sdc"]
+vars = { GRADE = "$grade" }
 
 # Hand-off views of revision A, built by 'make views-reva'; the manifest holds the digests of the large ones
 [[rebuilt]]
-committed = "views/reva/mangerite.lef"
-built = "build/views/reva/mangerite.lef"
+committed = "$reva_views/mangerite.lef"
+built = "$reva_views_built/mangerite.lef"
 
 [[rebuilt]]
-committed = "views/reva/mangerite_slow_1p08V_125C.lib"
-built = "build/views/reva/mangerite_slow_1p08V_125C.lib"
+committed = "$reva_views/mangerite_slow_1p08V_125C.lib"
+built = "$reva_views_built/mangerite_slow_1p08V_125C.lib"
 
 [[rebuilt]]
-committed = "views/reva/mangerite_typ_1p20V_25C.lib"
-built = "build/views/reva/mangerite_typ_1p20V_25C.lib"
+committed = "$reva_views/mangerite_typ_1p20V_25C.lib"
+built = "$reva_views_built/mangerite_typ_1p20V_25C.lib"
 
 [[rebuilt]]
-committed = "views/reva/mangerite_fast_1p32V_m40C.lib"
-built = "build/views/reva/mangerite_fast_1p32V_m40C.lib"
+committed = "$reva_views/mangerite_fast_1p32V_m40C.lib"
+built = "$reva_views_built/mangerite_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
-committed = "views/reva/constraints/mangerite_func.sdc"
-built = "build/views/reva/constraints/mangerite_func.sdc"
+committed = "$reva_views/constraints/mangerite_func.sdc"
+built = "$reva_views_built/constraints/mangerite_func.sdc"
 
 [[rebuilt]]
-committed = "views/reva/constraints/mangerite_func_body.tcl"
-built = "build/views/reva/constraints/mangerite_func_body.tcl"
+committed = "$reva_views/constraints/mangerite_func_body.tcl"
+built = "$reva_views_built/constraints/mangerite_func_body.tcl"
 
 [[rebuilt]]
-committed = "views/reva/constraints/mangerite_shift.sdc"
-built = "build/views/reva/constraints/mangerite_shift.sdc"
+committed = "$reva_views/constraints/mangerite_shift.sdc"
+built = "$reva_views_built/constraints/mangerite_shift.sdc"
 
 [[rebuilt]]
-committed = "views/reva/mangerite_reva.pins"
-built = "build/views/reva/mangerite_reva.pins"
+committed = "$reva_views/mangerite_reva.pins"
+built = "$reva_views_built/mangerite_reva.pins"
 
 [[rebuilt]]
-committed = "views/reva/MANIFEST.sha256"
-built = "build/views/reva/MANIFEST.sha256"
+committed = "$reva_views/MANIFEST.sha256"
+built = "$reva_views_built/MANIFEST.sha256"

@@ -1,25 +1,20 @@
 # Revision B parts
 
-# Build folders
-# Revision B is judged in its own folder against revision A's final layout.
-# Either can be pointed at a copy with -D.
-[vars]
-revb_build = "build/mangerite-revb"
-revb_start = "build/mangerite/final/mangerite.def"
-
 # The ECO keeps revision A's synthesis, so the logic is compared with it
 [files]
-synth = "build/mangerite/synth/mangerite.v"
+synth = "$build/synth/mangerite.v"
 def = "$revb_build/final/mangerite.def"
 gds = "$revb_build/final/mangerite.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/mangerite_revb_func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mangerite_shift.sdc"]
+vars = { GRADE = "$grade" }
 
 # Pixel in and ink out at the revision B budget
 # These bind ahead of the locked 40% entry for every other port, which still
@@ -34,40 +29,40 @@ load_ff = 20.0
 
 # Hand-off views of revision B, built by 'make views-revb'; the manifest holds the digests of the large ones
 [[rebuilt]]
-committed = "views/revb/mangerite.lef"
-built = "build/views/revb/mangerite.lef"
+committed = "$revb_views/mangerite.lef"
+built = "$revb_views_built/mangerite.lef"
 
 [[rebuilt]]
-committed = "views/revb/mangerite_slow_1p08V_125C.lib"
-built = "build/views/revb/mangerite_slow_1p08V_125C.lib"
+committed = "$revb_views/mangerite_slow_1p08V_125C.lib"
+built = "$revb_views_built/mangerite_slow_1p08V_125C.lib"
 
 [[rebuilt]]
-committed = "views/revb/mangerite_typ_1p20V_25C.lib"
-built = "build/views/revb/mangerite_typ_1p20V_25C.lib"
+committed = "$revb_views/mangerite_typ_1p20V_25C.lib"
+built = "$revb_views_built/mangerite_typ_1p20V_25C.lib"
 
 [[rebuilt]]
-committed = "views/revb/mangerite_fast_1p32V_m40C.lib"
-built = "build/views/revb/mangerite_fast_1p32V_m40C.lib"
+committed = "$revb_views/mangerite_fast_1p32V_m40C.lib"
+built = "$revb_views_built/mangerite_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
-committed = "views/revb/constraints/mangerite_revb_func.sdc"
-built = "build/views/revb/constraints/mangerite_revb_func.sdc"
+committed = "$revb_views/constraints/mangerite_revb_func.sdc"
+built = "$revb_views_built/constraints/mangerite_revb_func.sdc"
 
 [[rebuilt]]
-committed = "views/revb/constraints/mangerite_func_body.tcl"
-built = "build/views/revb/constraints/mangerite_func_body.tcl"
+committed = "$revb_views/constraints/mangerite_func_body.tcl"
+built = "$revb_views_built/constraints/mangerite_func_body.tcl"
 
 [[rebuilt]]
-committed = "views/revb/constraints/mangerite_shift.sdc"
-built = "build/views/revb/constraints/mangerite_shift.sdc"
+committed = "$revb_views/constraints/mangerite_shift.sdc"
+built = "$revb_views_built/constraints/mangerite_shift.sdc"
 
 [[rebuilt]]
-committed = "views/revb/mangerite_revb.pins"
-built = "build/views/revb/mangerite_revb.pins"
+committed = "$revb_views/mangerite_revb.pins"
+built = "$revb_views_built/mangerite_revb.pins"
 
 [[rebuilt]]
-committed = "views/revb/MANIFEST.sha256"
-built = "build/views/revb/MANIFEST.sha256"
+committed = "$revb_views/MANIFEST.sha256"
+built = "$revb_views_built/MANIFEST.sha256"
 
 # ECO of the routed revision A layout
 # The ECO may hook spare buffers into the ink-out nets, which changes the
@@ -91,7 +86,7 @@ fails = "sdc"
 [[fault]]
 name = "revb_pixel_share_40_port_timing"
 patch = "tests/faults/revb_pixel_share_40.patch"
-command = "make port-timing-revb THREADS=2 -o $revb_build/5_route.odb -o $revb_build/final/mangerite.spef"
+command = "make port-timing-revb GRADE=$grade THREADS=2 -o $revb_build/5_route.odb -o $revb_build/final/mangerite.spef"
 says = "not 0.50"
 needs = ["$revb_build/5_route.odb", "$revb_build/final/mangerite.spef"]
 
@@ -100,6 +95,6 @@ needs = ["$revb_build/5_route.odb", "$revb_build/final/mangerite.spef"]
 [[fault]]
 name = "eco_strap_moved"
 patch = "tests/faults/eco_strap_moved.patch"
-command = "make eco THREADS=2 -o build/mangerite/5_route.odb -o build/mangerite/5_route.spef"
+command = "make eco GRADE=$grade THREADS=2 -o $build/5_route.odb -o $build/5_route.spef"
 says = "the special wiring of the supply nets differs from the start"
-needs = ["build/mangerite/5_route.odb", "build/mangerite/5_route.spef"]
+needs = ["$build/5_route.odb", "$build/5_route.spef"]

@@ -1,59 +1,25 @@
-include = ["signoff/mangerite-$variant.toml", "signoff/mangerite.limits.toml", "signoff/decks-$decks.toml", "signoff/faults.toml"]
+include = ["signoff/mangerite-$variant.toml", "signoff/mangerite.limits.toml", "signoff/mangerite-common.toml",
+    "signoff/decks-$decks.toml", "signoff/faults.toml"]
 name = "mangerite-$variant"
 design = "design.json"
 
+# Grade 140, the 140 MHz grade of release 1.1
 # Revision A ships on today's pin plan; revision B is its ECO (-D variant=revb).
-# The kit's extra rule decks run with -D decks=extra.
+# The kit's extra rule decks run with -D decks=extra. The speed grade names
+# the functional constraints' period and uncertainty, and the folders.
+# Revision B is judged in its own folder against revision A's final layout,
+# and either can be pointed at a copy with -D.
 [vars]
 variant = "reva"
 decks = "main"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# Scan chains stitched at placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the RTL ties the scan outputs low, and the layout stitches the chains between the scan ports after the first placement"
-
-# Power over the steady streaming window of the functional workload
-[power]
-mode = "func"
-from_ns = "stream_start_ns"
-to_ns = "stream_end_ns"
-
-# Clock domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_loader.request_bit", "u_loader.request", "u_loader.ack", "u_loader.ack_error", "u_flow.grant", "u_flow.busy", "u_flow.px_in_reset"]
-reason = "request bit and handshake request into px_clk; acknowledge, error flag, grant, busy and pixel-side reset into hclk; each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_loader.held_address", "u_loader.held_write", "u_loader.held_data"]
-reason = "held by the fabric side from the request until the acknowledge, and copied on px_clk only when the synchronized request arrives"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_loader.access_data"]
-reason = "held by the pixel side while the acknowledge is high, and taken on hclk only when the synchronized acknowledge arrives"
-
-[[crossing]]
-scheme = "reset"
-from = ["px_rst_n"]
-modes = ["func"]
-reason = "the pixel reset, asserted asynchronously and released through the reset synchronizer, and synchronized on both edges for the write controls"
-
-# Loader inputs
-[[allow]]
-what = "unread_input"
-names = ["htrans[0]"]
-reason = "htrans[0] tells SEQ from NONSEQ and BUSY from IDLE, which a slave of single-word transfers does not need"
+grade = "140"
+build = "build/mangerite"
+revb_build = "build/mangerite-revb"
+revb_start = "build/mangerite/final/mangerite.def"
+reva_views = "views/reva"
+revb_views = "views/revb"
+reva_views_built = "build/views/reva"
+revb_views_built = "build/views/revb"
 
 # Release 1.1 power and area recovery, on the same outline, pins and function
 [[goal]]

@@ -16,6 +16,22 @@ proc rise_arrival {pin scene} {
   expr {($early + $late) / 2.0}
 }
 
+# Judge an SRAM clock pin's arrival against its window at both corners
+# Returns early, late or fits, and the lead over the capture flops at each corner.
+proc sram_clock_state {name window lead_max} {
+  estimate_parasitics -placement
+  set state fits
+  set leads {}
+  foreach scene {slow fast} {
+    lassign [dict get $window $scene] low high near far
+    set arrival [rise_arrival [get_pins $name/A_CLK] $scene]
+    lappend leads [format "%s %.3f to %.3f ns ahead" $scene [expr {$high + $near - $arrival}] \
+      [expr {$low + $lead_max - $far - $arrival}]]
+    if {$arrival > $high} { set state late } elseif {$arrival < $low && $state ne "late"} { set state early }
+  }
+  list $state $leads
+}
+
 # Report the stage figures
 proc report_stage {label} {
   set setup [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1] 0]
@@ -91,11 +107,19 @@ report_cts -out_file $report_dir/cts.rpt
 # 0.3 ns ahead of them. It joins the net that feeds the capture clock gate, so
 # that both share the tree up to there, through a chain of buffers beside the
 # gate that stands in for the gate and its subtree. Buffers are added at the
-# pin until the arrival lies in the window at both corners, 0.08 ns inside it
-# at the slow corner, because routing moved leads by up to 0.05 ns.
+# pin until the arrival lies in the window at both corners. At the slow corner
+# the window is kept 0.08 ns inside its near end, where hold into the macro
+# and its read path lose by a late clock, and 0.05 ns inside its far end,
+# since routing moved leads by up to 0.05 ns. A buffer of the chain adds about
+# 0.095 ns at the slow corner, and the capture flops' arrivals spread by up to
+# 0.06 ns, so a chain can step over the window: where the last buffer made
+# the pin late, a buffer of the chain is tried as the weaker buf_1, from the
+# last one back, whose delay into the next buffer is up to 0.01 ns shorter.
 set lead_max 0.30
-set lead_margin 0.08
+set lead_margin_near 0.08
+set lead_margin_far 0.05
 set chain_cell sg13g2_buf_2
+set chain_trim_cell sg13g2_buf_1
 set chain_limit 8
 set fh [open $report_dir/cts_sram_clocks.rpt w]
 foreach inst $srams {
@@ -130,9 +154,10 @@ foreach inst $srams {
   set window {}
   foreach scene {slow fast} {
     set times [lmap flop $captures { rise_arrival [get_pins [$flop getName]/CLK] $scene }]
-    set margin [expr {$scene eq "slow" ? $lead_margin : 0.0}]
-    dict set window $scene [list [expr {[tcl::mathfunc::max {*}$times] - $lead_max + $margin}] \
-      [expr {[tcl::mathfunc::min {*}$times] - $margin}] $margin]
+    set near [expr {$scene eq "slow" ? $lead_margin_near : 0.0}]
+    set far [expr {$scene eq "slow" ? $lead_margin_far : 0.0}]
+    dict set window $scene [list [expr {[tcl::mathfunc::max {*}$times] - $lead_max + $far}] \
+      [expr {[tcl::mathfunc::min {*}$times] - $near}] $near $far]
   }
 
   # Grow the chain until the arrival fits
@@ -140,16 +165,22 @@ foreach inst $srams {
   lassign [$gate getLocation] gate_x gate_y
   set location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
   set chain {}
+  set trimmed {}
   while 1 {
-    estimate_parasitics -placement
-    set state fits
-    set leads {}
-    foreach scene {slow fast} {
-      lassign [dict get $window $scene] low high margin
-      set arrival [rise_arrival [get_pins $name/A_CLK] $scene]
-      lappend leads [format "%s %.3f to %.3f ns ahead" $scene [expr {$high + $margin - $arrival}] \
-        [expr {$low + $lead_max - $margin - $arrival}]]
-      if {$arrival > $high} { set state late } elseif {$arrival < $low && $state ne "late"} { set state early }
+    lassign [sram_clock_state $name $window $lead_max] state leads
+    puts "clock: step $name, [llength $chain] buffers: $state, [join $leads {, }]"
+    if {$state eq "late" && [llength $chain] > 0} {
+      # Trim the chain with a weaker buffer, from the last one back
+      foreach buffer [lreverse $chain] {
+        replace_cell $buffer $chain_trim_cell
+        lassign [sram_clock_state $name $window $lead_max] state leads
+        if {$state eq "fits"} {
+          set trimmed [get_full_name $buffer]
+          break
+        }
+        replace_cell $buffer $chain_cell
+      }
+      if {$state ne "fits"} { lassign [sram_clock_state $name $window $lead_max] state leads }
     }
     if {$state ne "early"} { break }
     if {[llength $chain] >= $chain_limit} { break }
@@ -159,7 +190,8 @@ foreach inst $srams {
   }
   if {$state ne "fits"} { error "clock: $name/A_CLK is $state after [llength $chain] buffers: [join $leads {, }]" }
   set_dont_touch $chain
-  set line [format "%-24s behind %-34s %d buffers, %s" $name [$gate getName] [llength $chain] [join $leads {, }]]
+  set sizes [expr {$trimmed eq "" ? "" : " ($trimmed as $chain_trim_cell)"}]
+  set line [format "%-24s behind %-34s %d buffers%s, %s" $name [$gate getName] [llength $chain] $sizes [join $leads {, }]]
   puts "clock: $line"
   puts $fh $line
 }

@@ -1,0 +1,22 @@
+include = ["signoff/mangerite-$variant.toml", "signoff/mangerite-160.limits.toml", "signoff/mangerite-common.toml",
+    "signoff/decks-$decks.toml", "signoff/faults.toml"]
+name = "mangerite-160-$variant"
+design = "design-160.json"
+
+# Grade 160, the 160 MHz grade of release 1.2
+# The same RTL, outline, pins, macros and test modes as grade 140, built by
+# 'make GRADE=160' into folders of its own. Its design description gives
+# px_clk at 6.25 ns, so that the bench, its figures and the power window run
+# at 160 Mpixel/s. Revision B is its ECO (-D variant=revb), from grade 160's
+# revision A layout.
+[vars]
+variant = "reva"
+decks = "main"
+grade = "160"
+build = "build/mangerite-160"
+revb_build = "build/mangerite-160-revb"
+revb_start = "build/mangerite-160/final/mangerite.def"
+reva_views = "views/reva-160"
+revb_views = "views/revb-160"
+reva_views_built = "build/views/reva-160"
+revb_views_built = "build/views/revb-160"
