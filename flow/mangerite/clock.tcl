@@ -23,13 +23,29 @@ proc sram_clock_state {name window lead_max} {
   set state fits
   set leads {}
   foreach scene {slow fast} {
-    lassign [dict get $window $scene] low high near far
+    lassign [dict get $window $scene] low high margin
     set arrival [rise_arrival [get_pins $name/A_CLK] $scene]
-    lappend leads [format "%s %.3f to %.3f ns ahead" $scene [expr {$high + $near - $arrival}] \
-      [expr {$low + $lead_max - $far - $arrival}]]
+    lappend leads [format "%s %.3f to %.3f ns ahead" $scene [expr {$high + $margin - $arrival}] \
+      [expr {$low + $lead_max - $margin - $arrival}]]
     if {$arrival > $high} { set state late } elseif {$arrival < $low && $state ne "late"} { set state early }
   }
   list $state $leads
+}
+
+# Try each buffer of an SRAM clock chain in other sizes, from the last one back
+# Returns the state and leads of the first size that fits, and what was
+# swapped, or the state of the chain as it was.
+proc sram_clock_substitute {name window lead_max chain chain_cell cells} {
+  foreach buffer [lreverse $chain] {
+    foreach cell $cells {
+      replace_cell $buffer $cell
+      lassign [sram_clock_state $name $window $lead_max] state leads
+      if {$state eq "fits"} { return [list $state $leads "[get_full_name $buffer] as $cell"] }
+    }
+    replace_cell $buffer $chain_cell
+  }
+  lassign [sram_clock_state $name $window $lead_max] state leads
+  list $state $leads ""
 }
 
 # Report the stage figures
@@ -107,19 +123,20 @@ report_cts -out_file $report_dir/cts.rpt
 # 0.3 ns ahead of them. It joins the net that feeds the capture clock gate, so
 # that both share the tree up to there, through a chain of buffers beside the
 # gate that stands in for the gate and its subtree. Buffers are added at the
-# pin until the arrival lies in the window at both corners. At the slow corner
-# the window is kept 0.08 ns inside its near end, where hold into the macro
-# and its read path lose by a late clock, and 0.05 ns inside its far end,
-# since routing moved leads by up to 0.05 ns. A buffer of the chain adds about
-# 0.095 ns at the slow corner, and the capture flops' arrivals spread by up to
-# 0.06 ns, so a chain can step over the window: where the last buffer made
-# the pin late, a buffer of the chain is tried as the weaker buf_1, from the
-# last one back, whose delay into the next buffer is up to 0.01 ns shorter.
+# pin until the arrival lies in the window at both corners, 0.08 ns inside it
+# at the slow corner, because routing moved leads by up to 0.05 ns.
+# A buffer of the chain adds about 0.095 ns at the slow corner, and the
+# capture flops' arrivals can spread by 0.06 ns, so a chain can step over the
+# window. Where the last buffer made the pin late, that buffer is taken out
+# and a buffer of the shorter chain is tried as buf_4 or buf_8, whose larger
+# input load slows the buffer ahead by about 0.02 ns. Failing that, the
+# buffer goes back in and a buffer of the longer chain is tried as buf_1,
+# which is a few picoseconds faster.
 set lead_max 0.30
-set lead_margin_near 0.08
-set lead_margin_far 0.05
+set lead_margin 0.08
 set chain_cell sg13g2_buf_2
-set chain_trim_cell sg13g2_buf_1
+set chain_slower {sg13g2_buf_4 sg13g2_buf_8}
+set chain_faster {sg13g2_buf_1}
 set chain_limit 8
 set fh [open $report_dir/cts_sram_clocks.rpt w]
 foreach inst $srams {
@@ -154,10 +171,9 @@ foreach inst $srams {
   set window {}
   foreach scene {slow fast} {
     set times [lmap flop $captures { rise_arrival [get_pins [$flop getName]/CLK] $scene }]
-    set near [expr {$scene eq "slow" ? $lead_margin_near : 0.0}]
-    set far [expr {$scene eq "slow" ? $lead_margin_far : 0.0}]
-    dict set window $scene [list [expr {[tcl::mathfunc::max {*}$times] - $lead_max + $far}] \
-      [expr {[tcl::mathfunc::min {*}$times] - $near}] $near $far]
+    set margin [expr {$scene eq "slow" ? $lead_margin : 0.0}]
+    dict set window $scene [list [expr {[tcl::mathfunc::max {*}$times] - $lead_max + $margin}] \
+      [expr {[tcl::mathfunc::min {*}$times] - $margin}] $margin]
   }
 
   # Grow the chain until the arrival fits
@@ -165,22 +181,20 @@ foreach inst $srams {
   lassign [$gate getLocation] gate_x gate_y
   set location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
   set chain {}
-  set trimmed {}
+  set substitute ""
   while 1 {
     lassign [sram_clock_state $name $window $lead_max] state leads
     puts "clock: step $name, [llength $chain] buffers: $state, [join $leads {, }]"
     if {$state eq "late" && [llength $chain] > 0} {
-      # Trim the chain with a weaker buffer, from the last one back
-      foreach buffer [lreverse $chain] {
-        replace_cell $buffer $chain_trim_cell
-        lassign [sram_clock_state $name $window $lead_max] state leads
-        if {$state eq "fits"} {
-          set trimmed [get_full_name $buffer]
-          break
-        }
-        replace_cell $buffer $chain_cell
+      set last [lindex $chain end]
+      set chain [lrange $chain 0 end-1]
+      remove_buffers [list [get_full_name $last]]
+      lassign [sram_clock_substitute $name $window $lead_max $chain $chain_cell $chain_slower] state leads substitute
+      if {$state ne "fits"} {
+        lappend chain [insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $name/A_CLK] -location $location \
+          -buffer_name sram_clock_buf -net_name sram_clock]
+        lassign [sram_clock_substitute $name $window $lead_max $chain $chain_cell $chain_faster] state leads substitute
       }
-      if {$state ne "fits"} { lassign [sram_clock_state $name $window $lead_max] state leads }
     }
     if {$state ne "early"} { break }
     if {[llength $chain] >= $chain_limit} { break }
@@ -190,7 +204,7 @@ foreach inst $srams {
   }
   if {$state ne "fits"} { error "clock: $name/A_CLK is $state after [llength $chain] buffers: [join $leads {, }]" }
   set_dont_touch $chain
-  set sizes [expr {$trimmed eq "" ? "" : " ($trimmed as $chain_trim_cell)"}]
+  set sizes [expr {$substitute eq "" ? "" : " ($substitute)"}]
   set line [format "%-24s behind %-34s %d buffers%s, %s" $name [$gate getName] [llength $chain] $sizes [join $leads {, }]]
   puts "clock: $line"
   puts $fh $line
