@@ -36,3 +36,38 @@ $(PATHS_DIR)/%.rpt: flow/mangerite/worst_paths.tcl constraints/$(DESIGN)_$$(word
 $(RECORD): $(PATHS_REPORTS) scripts/worst_paths.py
 	python3 scripts/worst_paths.py --run $(SIGNOFF_RUN) --reports $(PATHS_DIR) \
 		--command "$(PATHS_COMMAND)" --output $@
+
+# Failing endpoints by path class and pipeline stage
+# Each revision's routed layout is timed on the parasitics of a whole
+# sign-off run at the grade that GRADE names, in both modes, setup at the
+# slow corner and hold at the fast one. ENDPOINTS_RUN_reva and _revb name
+# other runs, such as an earlier release's.
+ENDPOINTS_RUN_reva ?= $(SIGNOFF_OUT)/$(RUN_NAME)-reva
+ENDPOINTS_RUN_revb ?= $(SIGNOFF_OUT)/$(RUN_NAME)-revb
+ENDPOINTS_DIR ?= $(BUILD)/endpoints$(GRADE_SUFFIX)
+ENDPOINTS_SDC_reva := constraints/$(DESIGN)_func.sdc
+ENDPOINTS_SDC_revb := constraints/$(DESIGN)_revb_func.sdc
+ENDPOINTS_CHECKS := func:$(PATHS_SLOW):setup func:$(PATHS_FAST):hold shift:$(PATHS_SLOW):setup shift:$(PATHS_FAST):hold
+
+.PHONY: endpoint-classes
+endpoint-classes: flow/mangerite/endpoints.tcl scripts/endpoint_classes.py
+	@mkdir -p $(ENDPOINTS_DIR)
+	@for revision in reva revb; do \
+		run=$$( [ $$revision = reva ] && echo $(ENDPOINTS_RUN_reva) || echo $(ENDPOINTS_RUN_revb) ); \
+		func_sdc=$$( [ $$revision = reva ] && echo $(ENDPOINTS_SDC_reva) || echo $(ENDPOINTS_SDC_revb) ); \
+		test -f $$run/layout/final.def || { echo "endpoint-classes: no layout in $$run"; exit 1; }; \
+		for check in $(ENDPOINTS_CHECKS); do \
+			mode=$${check%%:*}; rest=$${check#*:}; corner=$${rest%%:*}; kind=$${rest#*:}; \
+			sdc=$$( [ $$mode = func ] && echo $$func_sdc || echo constraints/$(DESIGN)_shift.sdc ); \
+			report=$(ENDPOINTS_DIR)/$${revision}_$${mode}_$$kind.tsv; \
+			echo "endpoint-classes: $$revision $$mode $$kind at $$corner, grade $(GRADE), from $$run"; \
+			SIGNOFF_RUN=$$run DEF=$$run/layout/final.def SDC=$$sdc ENDPOINTS_MODE=$$mode ENDPOINTS_CORNER=$$corner \
+				ENDPOINTS_REPORT=$$report THREADS=$(PATHS_THREADS) $(OPEN_RUN) -threads $(PATHS_THREADS) \
+				flow/mangerite/endpoints.tcl > $${report%.tsv}.log 2>&1 || { grep -E "^endpoints:|Error" $${report%.tsv}.log; exit 1; }; \
+			grep "failing endpoints" $${report%.tsv}.log; \
+		done; \
+	done
+	python3 scripts/endpoint_classes.py $(foreach revision,reva revb,$(foreach check,$(ENDPOINTS_CHECKS),\
+		"$(if $(filter reva,$(revision)),A,B) $(word 1,$(subst :, ,$(check))) $(word 3,$(subst :, ,$(check)))=$(ENDPOINTS_DIR)/$(revision)_$(word 1,$(subst :, ,$(check)))_$(word 3,$(subst :, ,$(check))).tsv")) \
+		--out $(ENDPOINTS_DIR)/endpoint_classes.txt
+	@cat $(ENDPOINTS_DIR)/endpoint_classes.txt

@@ -130,6 +130,38 @@ foreach corner {slow typ fast} {
   }
 }
 
+# Judge the shared SRAM inputs for hold delay
+# The address and enable pins are shared by the pixel path and the loader
+# behind the load mux, so hold delay on them would slow the pixel address
+# path too. Each net is walked back from the pin through buffers and
+# inverters to the mux or gate that drives it. SRAM_DELAY_CELLS names other
+# masters to count as delay, which shows the check failing.
+set delay_cells [expr {[info exists ::env(SRAM_DELAY_CELLS)] ? $::env(SRAM_DELAY_CELLS) : {^sg13g2_dlygate}}]
+set shared_pins 0
+set delayed {}
+dict for {name flops} $sram_captures {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![regexp {^A_(ADDR\[\d+\]|MEN)$} [[$iterm getMTerm] getName]]} { continue }
+    incr shared_pins
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver "NULL"
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "NULL"} { break }
+      set master [[$driver getMaster] getName]
+      if {[regexp $delay_cells $master]} {
+        lappend delayed "[$driver getName] ($master) ahead of $name/[[$iterm getMTerm] getName]"
+      }
+      if {![regexp {^sg13g2_(buf_|inv_|dlygate)} $master]} { break }
+      set net [[lindex [lmap input [$driver getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }] 0] getNet]
+    }
+  }
+}
+judge [expr {[llength $delayed] == 0 && $shared_pins > 0}] [format "%-5s SRAM address and enable pins: %d delay cells between the load mux and %d pins%s" \
+  $mode [llength $delayed] $shared_pins [expr {[llength $delayed] ? ", such as [lindex $delayed 0]" : ""}]]
+
 # Judge the clock slew where the constraints bound it
 # The limit is read from the mode's constraint files, as the timer keeps no
 # query for a clock-path transition limit. SLEW_LIMIT sets one for a trial.
