@@ -1,9 +1,6 @@
 # Mangerite timing views
 
 set design mangerite
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set revision $::env(VIEWS_REV)
 set revision_name [string map {reva "revision A" revb "revision B"} $revision]
 set corner $::env(VIEWS_CORNER)
@@ -16,16 +13,7 @@ set lib_file $view_dir/${design}_$corner.lib
 set stage_start [clock seconds]
 
 # Read the corner's libraries
-# Each session loads one corner only, so that no view takes the clock-to-output
-# of another. The SRAM views of the fast corner are characterized at -55 C.
-set sram_corners {
-  slow_1p08V_125C slow_1p08V_125C
-  typ_1p20V_25C typ_1p20V_25C
-  fast_1p32V_m40C fast_1p32V_m55C
-}
-if {![dict exists $sram_corners $corner]} { error "views: no libraries for corner $corner" }
-read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
-foreach macro $macros { read_liberty $sram_lib_dir/${macro}_[dict get $sram_corners $corner].lib }
+source [file join [file dirname [info script]] views_corner.tcl]
 
 # Read the routed layout
 read_db $routed_db
