@@ -12,12 +12,25 @@ VIEWS_FUNC_SDC_reva := constraints/$(DESIGN)_func.sdc
 VIEWS_FUNC_SDC_revb := constraints/$(DESIGN)_revb_func.sdc
 VIEWS_SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 VIEWS_SDC_BODY := constraints/$(DESIGN)_func_body.tcl
+VIEWS_GRADES := constraints/$(DESIGN)_grades.tcl
+VIEWS_NAME_reva := revision A
+VIEWS_NAME_revb := revision B
+VIEWS_NAME_func := functional mode
+VIEWS_NAME_shift := scan shift mode
+
+# Block constraints
+# Each mode's constraints are timed once more in a layout session of each
+# corner, which writes the early and late arrival at the reference register
+# that the sign-off helper picks for each clock. The block constraints are the
+# mode's files with those figures in place of the helper.
+VIEWS_MODES := func shift
+VIEWS_DEFAULT_CORNER := $(firstword $(VIEW_CORNERS))
 
 # The platform has one set of extraction rules, at nominal RC, so the three
 # corners' SPEF files are extracted alike.
 VIEWS_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 VIEWS_SCRIPTS := flow/views.mk $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_lef.tcl $(FLOW_DIR)/views_corner.tcl \
-	constraints/$(DESIGN)_views.sdc scripts/check_lef_notch.py $(FLOW_DIR)/setup.tcl
+	$(FLOW_DIR)/views_arrival.tcl constraints/$(DESIGN)_views.sdc scripts/check_lef_notch.py $(FLOW_DIR)/setup.tcl
 NOTCH_CHECK = python3 scripts/check_lef_notch.py --settings $(FLOW_DIR)/setup.tcl --macro $(DESIGN)
 
 .PHONY: views check-lef-notch
@@ -31,20 +44,24 @@ check-lef-notch: $(addprefix check-lef-notch-,$(VIEW_REVISIONS))
 # $(1) is the revision, $(2) its build folder of views, $(3) the folder that
 # holds its routed database and final files.
 define views_rules
-$(1)_constraints := $$(VIEWS_FUNC_SDC_$(1)) $$(VIEWS_SDC_BODY) $$(VIEWS_SHIFT_SDC)
+$(1)_constraints := $$(VIEWS_FUNC_SDC_$(1)) $$(VIEWS_SDC_BODY) $$(VIEWS_SHIFT_SDC) $$(VIEWS_GRADES)
+VIEWS_MODE_SDC_$(1)_func := $$(VIEWS_FUNC_SDC_$(1))
+VIEWS_MODE_SDC_$(1)_shift := $$(VIEWS_SHIFT_SDC)
+$(1)_mode_sdcs := $$(foreach mode,$$(VIEWS_MODES),$$(mode):$$(VIEWS_MODE_SDC_$(1)_$$(mode)))
+$(1)_arrivals := $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEW_CORNERS),$(2)/arrival/$$(mode)_$$(corner).txt))
+$(1)_block_sdcs := $$(foreach mode,$$(VIEWS_MODES),$(2)/constraints/$$(DESIGN)_$(1)_$$(mode)_block.sdc)
 $(1)_pins := $$(FLOW_DIR)/$$(DESIGN)_$(1).pins
 $(1)_sources := $(3)/5_route.odb $(addprefix $(3)/final/$$(DESIGN).,def v gds)
 $(1)_large := $(addprefix $(2)/$$(DESIGN).,gds def v) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef)
 $(1)_libs := $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).lib)
-$(1)_small := $(2)/$$(DESIGN).lef $$($(1)_libs) $$(addprefix $(2)/constraints/,$$(notdir $$($(1)_constraints))) \
-	$(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256
+$(1)_small := $(2)/$$(DESIGN).lef $$($(1)_libs) $$($(1)_block_sdcs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256
 
 .PHONY: views-$(1) check-lef-notch-$(1) check-lef-notch-fault-$(1)
 views-$(1): $$($(1)_small)
 	rm -rf views/$(1)$$(GRADE_SUFFIX)
 	@mkdir -p views/$(1)$$(GRADE_SUFFIX)/constraints
 	cp $(2)/$$(DESIGN).lef $$($(1)_libs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256 views/$(1)$$(GRADE_SUFFIX)/
-	cp $(2)/constraints/* views/$(1)$$(GRADE_SUFFIX)/constraints/
+	cp $$($(1)_block_sdcs) views/$(1)$$(GRADE_SUFFIX)/constraints/
 	@echo "views-$(1): small views copied to views/$(1)$$(GRADE_SUFFIX), large views in $(2)"
 
 # Digest of the inputs, rewritten only when their content changes
@@ -59,8 +76,9 @@ $(2)/inputs.md5: FORCE
 $(2)/$$(DESIGN).%: $(2)/inputs.md5
 	cp $(3)/final/$$(DESIGN).$$* $$@
 
-# SPEF and timing model of each corner, each corner in a session of its own
-$$($(1)_libs) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef) &: $(2)/inputs.md5
+# SPEF, timing model and clock arrivals of each corner, each in a session of its own
+$$($(1)_libs) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef) $$($(1)_arrivals) &: $(2)/inputs.md5
+	@mkdir -p $(2)/arrival
 	@for corner in $$(VIEW_CORNERS); do \
 		echo "views-$(1): timing views at $$$$corner, $$(THREADS) threads"; \
 		VIEWS_REV=$(1) VIEWS_CORNER=$$$$corner VIEWS_DB=$(3)/5_route.odb VIEWS_DIR=$(2) \
@@ -68,6 +86,14 @@ $$($(1)_libs) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef
 			$$(PNR_RUN) $$(FLOW_DIR)/views.tcl > $(2)/views_$$$$corner.log 2>&1 \
 			|| { tail -20 $(2)/views_$$$$corner.log; exit 1; }; \
 		grep "^views:" $(2)/views_$$$$corner.log; \
+		for pair in $$($(1)_mode_sdcs); do \
+			mode=$$$${pair%%:*}; log=$(2)/arrival/$$$${mode}_$$$$corner.log; \
+			echo "views-$(1): $$$$mode clock arrivals at $$$$corner"; \
+			VIEWS_REV=$(1) VIEWS_CORNER=$$$$corner VIEWS_MODE=$$$$mode VIEWS_MODE_SDC=$$$${pair#*:} \
+			VIEWS_DB=$(3)/5_route.odb VIEWS_DIR=$(2) VIEWS_ARRIVAL=$(2)/arrival/$$$${mode}_$$$$corner.txt \
+				$$(PNR_RUN) $$(FLOW_DIR)/views_arrival.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
+			grep "^views_arrival:" $$$$log; \
+		done; \
 	done
 
 # Abstract with the notch free on every layer
@@ -79,11 +105,15 @@ $(2)/$$(DESIGN).lef: $(2)/inputs.md5
 	@grep "^views_lef:" $(2)/views_lef.log
 	$$(NOTCH_CHECK) $$@
 
-# Block constraints and pin order
-$(2)/constraints/%: constraints/% $(2)/inputs.md5
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# Block constraints of each mode, with the default corner first
+$(2)/constraints/$$(DESIGN)_$(1)_%_block.sdc: $$($(1)_arrivals) scripts/block_sdc.py
+	python3 scripts/block_sdc.py --sdc $$(VIEWS_MODE_SDC_$(1)_$$*) --grades $$(VIEWS_GRADES) --grade $$(GRADE) \
+		--helper $$(SIGNOFF_SDC_DIR)/sdc.tcl \
+		$$(foreach corner,$$(VIEW_CORNERS),--arrival $$(corner)=$(2)/arrival/$$*_$$(corner).txt) \
+		--title "Mangerite $$(VIEWS_NAME_$(1)), $$(VIEWS_NAME_$$*) constraints at grade $$(GRADE)" \
+		--target "make views-$(1) GRADE=$$(GRADE)" --output $$@
 
+# Pin order
 $(2)/$$(notdir $$($(1)_pins)): $$($(1)_pins) $(2)/inputs.md5
 	cp $$< $$@
 
@@ -107,6 +137,7 @@ check-lef-notch-fault-$(1):
 	@grep -q "OBS Metal3 RECT 1500 900 1600 1000 lies inside the notch" $(2)/faults/notch_obstruction.log \
 		|| { echo "check-lef-notch-fault-$(1): the planted obstruction is not listed"; exit 1; }
 	@echo "check-lef-notch-fault-$(1): the check failed on the planted obstruction, as it must"
+
 endef
 
 $(foreach revision,reva revb,$(eval $(call views_rules,$(revision),$(VIEWS_DIR)/$(revision)$(GRADE_SUFFIX),$(or $(VIEWS_SOURCE),$(VIEWS_SOURCE_$(revision))))))

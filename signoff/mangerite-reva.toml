@@ -33,16 +33,12 @@ committed = "$reva_views/mangerite_fast_1p32V_m40C.lib"
 built = "$reva_views_built/mangerite_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
-committed = "$reva_views/constraints/mangerite_func.sdc"
-built = "$reva_views_built/constraints/mangerite_func.sdc"
+committed = "$reva_views/constraints/mangerite_reva_func_block.sdc"
+built = "$reva_views_built/constraints/mangerite_reva_func_block.sdc"
 
 [[rebuilt]]
-committed = "$reva_views/constraints/mangerite_func_body.tcl"
-built = "$reva_views_built/constraints/mangerite_func_body.tcl"
-
-[[rebuilt]]
-committed = "$reva_views/constraints/mangerite_shift.sdc"
-built = "$reva_views_built/constraints/mangerite_shift.sdc"
+committed = "$reva_views/constraints/mangerite_reva_shift_block.sdc"
+built = "$reva_views_built/constraints/mangerite_reva_shift_block.sdc"
 
 [[rebuilt]]
 committed = "$reva_views/mangerite_reva.pins"

@@ -45,16 +45,12 @@ committed = "$revb_views/mangerite_fast_1p32V_m40C.lib"
 built = "$revb_views_built/mangerite_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
-committed = "$revb_views/constraints/mangerite_revb_func.sdc"
-built = "$revb_views_built/constraints/mangerite_revb_func.sdc"
+committed = "$revb_views/constraints/mangerite_revb_func_block.sdc"
+built = "$revb_views_built/constraints/mangerite_revb_func_block.sdc"
 
 [[rebuilt]]
-committed = "$revb_views/constraints/mangerite_func_body.tcl"
-built = "$revb_views_built/constraints/mangerite_func_body.tcl"
-
-[[rebuilt]]
-committed = "$revb_views/constraints/mangerite_shift.sdc"
-built = "$revb_views_built/constraints/mangerite_shift.sdc"
+committed = "$revb_views/constraints/mangerite_revb_shift_block.sdc"
+built = "$revb_views_built/constraints/mangerite_revb_shift_block.sdc"
 
 [[rebuilt]]
 committed = "$revb_views/mangerite_revb.pins"
