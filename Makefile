@@ -132,6 +132,7 @@ own-checks:
 	@$(call own_check,check-scan)
 	@$(call own_check,check-xprop)
 	@$(call own_check,check-lef-notch-reva)
+	@$(call own_check,check-views-constraints-reva)
 
 own-checks-revb:
 	@$(call own_check,eco-repeat)
@@ -140,6 +141,7 @@ own-checks-revb:
 	@$(call own_check,port-timing-revb)
 	@$(call own_check,check-scan-revb)
 	@$(call own_check,check-lef-notch-revb)
+	@$(call own_check,check-views-constraints-revb)
 
 # Release runs of both grades and revisions, with every check and nothing open
 release: $(addprefix release-grade-,$(GRADES))

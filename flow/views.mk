@@ -25,6 +25,7 @@ VIEWS_NAME_shift := scan shift mode
 # mode's files with those figures in place of the helper.
 VIEWS_MODES := func shift
 VIEWS_DEFAULT_CORNER := $(firstword $(VIEW_CORNERS))
+STA_RUN := sta -no_init -exit
 
 # The platform has one set of extraction rules, at nominal RC, so the three
 # corners' SPEF files are extracted alike.
@@ -33,9 +34,10 @@ VIEWS_SCRIPTS := flow/views.mk $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_lef.tcl $
 	$(FLOW_DIR)/views_arrival.tcl constraints/$(DESIGN)_views.sdc scripts/check_lef_notch.py $(FLOW_DIR)/setup.tcl
 NOTCH_CHECK = python3 scripts/check_lef_notch.py --settings $(FLOW_DIR)/setup.tcl --macro $(DESIGN)
 
-.PHONY: views check-lef-notch
+.PHONY: views check-lef-notch check-views-constraints
 views: $(addprefix views-,$(VIEW_REVISIONS))
 check-lef-notch: $(addprefix check-lef-notch-,$(VIEW_REVISIONS))
+check-views-constraints: $(addprefix check-views-constraints-,$(VIEW_REVISIONS))
 
 # Run one layout session at a time, each at THREADS threads
 .NOTPARALLEL: views views-reva views-revb
@@ -50,6 +52,8 @@ VIEWS_MODE_SDC_$(1)_shift := $$(VIEWS_SHIFT_SDC)
 $(1)_mode_sdcs := $$(foreach mode,$$(VIEWS_MODES),$$(mode):$$(VIEWS_MODE_SDC_$(1)_$$(mode)))
 $(1)_arrivals := $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEW_CORNERS),$(2)/arrival/$$(mode)_$$(corner).txt))
 $(1)_block_sdcs := $$(foreach mode,$$(VIEWS_MODES),$(2)/constraints/$$(DESIGN)_$(1)_$$(mode)_block.sdc)
+$(1)_check_sdcs = $$(or $$(BLOCK_SDC_DIR),$(2)/constraints)
+$(1)_check_dir = $$(or $$(CHECK_DIR),$(2)/constraints_check)
 $(1)_pins := $$(FLOW_DIR)/$$(DESIGN)_$(1).pins
 $(1)_sources := $(3)/5_route.odb $(addprefix $(3)/final/$$(DESIGN).,def v gds)
 $(1)_large := $(addprefix $(2)/$$(DESIGN).,gds def v) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef)
@@ -57,6 +61,7 @@ $(1)_libs := $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).lib)
 $(1)_small := $(2)/$$(DESIGN).lef $$($(1)_libs) $$($(1)_block_sdcs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256
 
 .PHONY: views-$(1) check-lef-notch-$(1) check-lef-notch-fault-$(1)
+.PHONY: check-views-constraints-$(1)
 views-$(1): $$($(1)_small)
 	rm -rf views/$(1)$$(GRADE_SUFFIX)
 	@mkdir -p views/$(1)$$(GRADE_SUFFIX)/constraints
@@ -137,6 +142,48 @@ check-lef-notch-fault-$(1):
 	@grep -q "OBS Metal3 RECT 1500 900 1600 1000 lies inside the notch" $(2)/faults/notch_obstruction.log \
 		|| { echo "check-lef-notch-fault-$(1): the planted obstruction is not listed"; exit 1; }
 	@echo "check-lef-notch-fault-$(1): the check failed on the planted obstruction, as it must"
+
+# Port slack under the block constraints and under the project's
+# Each block file is read first by the open timer with nothing else set. Each
+# mode is then timed at each corner in two layout sessions, one with the block
+# constraints and one with the project's, on the routed database and the
+# view's SPEF of that corner. The block constraints take their corner from
+# mangerite_corner, which is left unset at the default corner to check the
+# default. BLOCK_SDC_DIR checks other block constraints.
+check-views-constraints-$(1):
+	@rm -rf $$($(1)_check_dir)
+	@mkdir -p $$($(1)_check_dir)
+	@for file in $$(notdir $$($(1)_block_sdcs)); do \
+		sdc=$$($(1)_check_sdcs)/$$$$file; log=$$($(1)_check_dir)/read_$$$${file%.sdc}.log; \
+		test -f $$$$sdc || { echo "check-views-constraints-$(1): no $$$$sdc, make views-$(1) first"; exit 1; }; \
+		echo "check-views-constraints-$(1): $$$$sdc in the open timer"; \
+		VIEWS_NETLIST=$(2)/$$(DESIGN).v CHECK_SDC=$$$$sdc $$(STA_RUN) $$(FLOW_DIR)/views_sdc_read.tcl > $$$$log 2>&1 \
+			|| { tail -20 $$$$log; exit 1; }; \
+		if grep -E "^(Warning|Error)" $$$$log; then echo "check-views-constraints-$(1): $$$$sdc does not read cleanly"; exit 1; fi; \
+		grep "^views_sdc_read:" $$$$log; \
+	done
+	@for pair in $$($(1)_mode_sdcs); do \
+		mode=$$$${pair%%:*}; \
+		for corner in $$(VIEW_CORNERS); do \
+			for set in project block; do \
+				sdc=$$$${pair#*:}; choose=; \
+				if [ $$$$set = block ]; then \
+					sdc=$$($(1)_check_sdcs)/$$(DESIGN)_$(1)_$$$${mode}_block.sdc; \
+					if [ $$$$corner != $$(VIEWS_DEFAULT_CORNER) ]; then choose=$$$$corner; fi; \
+				fi; \
+				table=$$($(1)_check_dir)/$$$${mode}_$$$${corner}_$$$$set.txt; \
+				echo "check-views-constraints-$(1): $$$$mode at $$$$corner with $$$$sdc$$$${choose:+ for $$$$choose}, $$(THREADS) threads"; \
+				VIEWS_CORNER=$$$$corner VIEWS_DB=$(3)/5_route.odb CHECK_SPEF=$(2)/$$(DESIGN)_$$$$corner.spef \
+				CHECK_SDC=$$$$sdc CHECK_SET=$$$$set CHECK_TABLE=$$$$table CHECK_BLOCK_CORNER=$$$$choose \
+				CHECK_LABEL="$(1) $$$$mode $$$$corner $$$$set" \
+					$$(PNR_RUN) $$(FLOW_DIR)/views_constraints_check.tcl > $$$${table%.txt}.log 2>&1 \
+					|| { tail -20 $$$${table%.txt}.log; exit 1; }; \
+				grep "^check_views_constraints:" $$$${table%.txt}.log; \
+			done; \
+		done; \
+	done
+	python3 scripts/compare_port_slack.py --folder $$($(1)_check_dir) --revision $(1)$$(GRADE_SUFFIX) \
+		--modes $$(VIEWS_MODES) --corners $$(VIEW_CORNERS)
 
 endef
 
