@@ -61,7 +61,7 @@ $(1)_libs := $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).lib)
 $(1)_small := $(2)/$$(DESIGN).lef $$($(1)_libs) $$($(1)_block_sdcs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256
 
 .PHONY: views-$(1) check-lef-notch-$(1) check-lef-notch-fault-$(1)
-.PHONY: check-views-constraints-$(1)
+.PHONY: check-views-constraints-$(1) check-views-constraints-fault-$(1)
 views-$(1): $$($(1)_small)
 	rm -rf views/$(1)$$(GRADE_SUFFIX)
 	@mkdir -p views/$(1)$$(GRADE_SUFFIX)/constraints
@@ -185,6 +185,21 @@ check-views-constraints-$(1):
 	python3 scripts/compare_port_slack.py --folder $$($(1)_check_dir) --revision $(1)$$(GRADE_SUFFIX) \
 		--modes $$(VIEWS_MODES) --corners $$(VIEW_CORNERS)
 
+# The check must fail on a copy of the block constraints with one arrival figure 50 ps late
+check-views-constraints-fault-$(1):
+	@rm -rf $(2)/faults/constraints
+	@mkdir -p $(2)/faults/constraints
+	cp $$($(1)_block_sdcs) $(2)/faults/constraints/
+	python3 tests/faults/shift_arrival_figure.py $(2)/faults/constraints/$$(DESIGN)_$(1)_func_block.sdc \
+		--clock px_clk --corner $$(VIEWS_DEFAULT_CORNER) --figure late --shift 0.05
+	@if $$(MAKE) --no-print-directory check-views-constraints-$(1) BLOCK_SDC_DIR=$(2)/faults/constraints \
+			CHECK_DIR=$(2)/faults/constraints_check > $(2)/faults/wrong_arrival.log 2>&1; then \
+		cat $(2)/faults/wrong_arrival.log; \
+		echo "check-views-constraints-fault-$(1): the check passed a wrong arrival figure"; exit 1; fi
+	@grep "check_views_constraints: FAIL" $(2)/faults/wrong_arrival.log | tail -8
+	@grep -q "port slacks differ from the project's" $(2)/faults/wrong_arrival.log \
+		|| { echo "check-views-constraints-fault-$(1): the wrong figure is not reported"; exit 1; }
+	@echo "check-views-constraints-fault-$(1): the check failed on the wrong arrival figure, as it must"
 endef
 
 $(foreach revision,reva revb,$(eval $(call views_rules,$(revision),$(VIEWS_DIR)/$(revision)$(GRADE_SUFFIX),$(or $(VIEWS_SOURCE),$(VIEWS_SOURCE_$(revision))))))

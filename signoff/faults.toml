@@ -59,6 +59,23 @@ says = "OBS Metal5 RECT 0 0 2196 1372.56 lies inside the notch"
 needs = ["$reva_views_built/mangerite.lef"]
 release = true
 
+# Block constraints of revision A against the project's
+# The planted late px_clk arrival at the slow corner, 50 ps past the routed
+# figure, moves the slack of every port that counts from it.
+[[fault]]
+name = "views_constraints_wrong_arrival"
+build = "python3 tests/faults/shift_arrival_figure.py $reva_views_built/constraints/mangerite_reva_func_block.sdc --clock px_clk --corner slow_1p08V_125C --figure late --shift 0.05"
+command = "make check-views-constraints-reva GRADE=$grade THREADS=2 -o $build/5_route.odb -o $reva_views_built/mangerite.v -o $reva_views_built/mangerite_slow_1p08V_125C.spef -o $reva_views_built/mangerite_typ_1p20V_25C.spef -o $reva_views_built/mangerite_fast_1p32V_m40C.spef -o $reva_views_built/constraints/mangerite_reva_func_block.sdc -o $reva_views_built/constraints/mangerite_reva_shift_block.sdc"
+says = "port slacks differ from the project's by more than 1 ps"
+needs = ["$build/5_route.odb",
+    "$reva_views_built/mangerite.v",
+    "$reva_views_built/mangerite_slow_1p08V_125C.spef",
+    "$reva_views_built/mangerite_typ_1p20V_25C.spef",
+    "$reva_views_built/mangerite_fast_1p32V_m40C.spef",
+    "$reva_views_built/constraints/mangerite_reva_func_block.sdc",
+    "$reva_views_built/constraints/mangerite_reva_shift_block.sdc"]
+release = true
+
 # Unused 3D bank left unread
 # The first skips a bank whose column the blend takes, which the bench's
 # output compare and the RTL assertion both see. The second breaks only the
