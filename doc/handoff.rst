@@ -28,8 +28,8 @@ File                               Folder                 Contents
 ``mangerite_slow_1p08V_125C.lib``  ``views/<revision>/``  timing model, slow corner
 ``mangerite_typ_1p20V_25C.lib``    ``views/<revision>/``  timing model, typical corner
 ``mangerite_fast_1p32V_m40C.lib``  ``views/<revision>/``  timing model, fast corner
-``constraints/``                   ``views/<revision>/``  the revision's functional and shift
-                                                          constraints
+``constraints/``                   ``views/<revision>/``  block constraints of each mode, which
+                                                          read on their own
 ``mangerite_<revision>.pins``      ``views/<revision>/``  pin order
 ``MANIFEST.sha256``                ``views/<revision>/``  SHA-256 of the large views
 ``mangerite.gds``                  ``build/views/<rev>/`` layout, with the macros merged
@@ -299,7 +299,8 @@ In mode ``shift``, sign-off run ``mangerite-reva`` gives a setup slack of
 at the fast corner, from ``scan_in[3]`` into a scan data input with the
 minimum input delay of 0.
 The timing models are written in mode ``func``, so time shift at the top on
-the flat netlist with ``constraints/mangerite_shift.sdc``.
+the flat netlist with the revision's shift block constraints
+(``views/<revision>/constraints/mangerite_<revision>_shift_block.sdc``).
 
 SRAM pins
 ---------
