@@ -12,17 +12,32 @@ VIEWS_FUNC_SDC_reva := constraints/$(DESIGN)_func.sdc
 VIEWS_FUNC_SDC_revb := constraints/$(DESIGN)_revb_func.sdc
 VIEWS_SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 VIEWS_SDC_BODY := constraints/$(DESIGN)_func_body.tcl
+VIEWS_GRADES := constraints/$(DESIGN)_grades.tcl
+VIEWS_NAME_reva := revision A
+VIEWS_NAME_revb := revision B
+VIEWS_NAME_func := functional mode
+VIEWS_NAME_shift := scan shift mode
+
+# Block constraints
+# Each mode's constraints are timed once more in a layout session of each
+# corner, which writes the early and late arrival at the reference register
+# that the sign-off helper picks for each clock. The block constraints are the
+# mode's files with those figures in place of the helper.
+VIEWS_MODES := func shift
+VIEWS_DEFAULT_CORNER := $(firstword $(VIEW_CORNERS))
+STA_RUN := sta -no_init -exit
 
 # The platform has one set of extraction rules, at nominal RC, so the three
 # corners' SPEF files are extracted alike.
 VIEWS_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-VIEWS_SCRIPTS := flow/views.mk $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_lef.tcl \
-	constraints/$(DESIGN)_views.sdc scripts/check_lef_notch.py $(FLOW_DIR)/setup.tcl
+VIEWS_SCRIPTS := flow/views.mk $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_lef.tcl $(FLOW_DIR)/views_corner.tcl \
+	$(FLOW_DIR)/views_arrival.tcl constraints/$(DESIGN)_views.sdc scripts/check_lef_notch.py $(FLOW_DIR)/setup.tcl
 NOTCH_CHECK = python3 scripts/check_lef_notch.py --settings $(FLOW_DIR)/setup.tcl --macro $(DESIGN)
 
-.PHONY: views check-lef-notch
+.PHONY: views check-lef-notch check-views-constraints
 views: $(addprefix views-,$(VIEW_REVISIONS))
 check-lef-notch: $(addprefix check-lef-notch-,$(VIEW_REVISIONS))
+check-views-constraints: $(addprefix check-views-constraints-,$(VIEW_REVISIONS))
 
 # Run one layout session at a time, each at THREADS threads
 .NOTPARALLEL: views views-reva views-revb
@@ -31,20 +46,27 @@ check-lef-notch: $(addprefix check-lef-notch-,$(VIEW_REVISIONS))
 # $(1) is the revision, $(2) its build folder of views, $(3) the folder that
 # holds its routed database and final files.
 define views_rules
-$(1)_constraints := $$(VIEWS_FUNC_SDC_$(1)) $$(VIEWS_SDC_BODY) $$(VIEWS_SHIFT_SDC)
+$(1)_constraints := $$(VIEWS_FUNC_SDC_$(1)) $$(VIEWS_SDC_BODY) $$(VIEWS_SHIFT_SDC) $$(VIEWS_GRADES)
+VIEWS_MODE_SDC_$(1)_func := $$(VIEWS_FUNC_SDC_$(1))
+VIEWS_MODE_SDC_$(1)_shift := $$(VIEWS_SHIFT_SDC)
+$(1)_mode_sdcs := $$(foreach mode,$$(VIEWS_MODES),$$(mode):$$(VIEWS_MODE_SDC_$(1)_$$(mode)))
+$(1)_arrivals := $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEW_CORNERS),$(2)/arrival/$$(mode)_$$(corner).txt))
+$(1)_block_sdcs := $$(foreach mode,$$(VIEWS_MODES),$(2)/constraints/$$(DESIGN)_$(1)_$$(mode)_block.sdc)
+$(1)_check_sdcs = $$(or $$(BLOCK_SDC_DIR),$(2)/constraints)
+$(1)_check_dir = $$(or $$(CHECK_DIR),$(2)/constraints_check)
 $(1)_pins := $$(FLOW_DIR)/$$(DESIGN)_$(1).pins
 $(1)_sources := $(3)/5_route.odb $(addprefix $(3)/final/$$(DESIGN).,def v gds)
 $(1)_large := $(addprefix $(2)/$$(DESIGN).,gds def v) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef)
 $(1)_libs := $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).lib)
-$(1)_small := $(2)/$$(DESIGN).lef $$($(1)_libs) $$(addprefix $(2)/constraints/,$$(notdir $$($(1)_constraints))) \
-	$(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256
+$(1)_small := $(2)/$$(DESIGN).lef $$($(1)_libs) $$($(1)_block_sdcs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256
 
 .PHONY: views-$(1) check-lef-notch-$(1) check-lef-notch-fault-$(1)
+.PHONY: check-views-constraints-$(1) check-views-constraints-fault-$(1)
 views-$(1): $$($(1)_small)
 	rm -rf views/$(1)$$(GRADE_SUFFIX)
 	@mkdir -p views/$(1)$$(GRADE_SUFFIX)/constraints
 	cp $(2)/$$(DESIGN).lef $$($(1)_libs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256 views/$(1)$$(GRADE_SUFFIX)/
-	cp $(2)/constraints/* views/$(1)$$(GRADE_SUFFIX)/constraints/
+	cp $$($(1)_block_sdcs) views/$(1)$$(GRADE_SUFFIX)/constraints/
 	@echo "views-$(1): small views copied to views/$(1)$$(GRADE_SUFFIX), large views in $(2)"
 
 # Digest of the inputs, rewritten only when their content changes
@@ -59,8 +81,9 @@ $(2)/inputs.md5: FORCE
 $(2)/$$(DESIGN).%: $(2)/inputs.md5
 	cp $(3)/final/$$(DESIGN).$$* $$@
 
-# SPEF and timing model of each corner, each corner in a session of its own
-$$($(1)_libs) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef) &: $(2)/inputs.md5
+# SPEF, timing model and clock arrivals of each corner, each in a session of its own
+$$($(1)_libs) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef) $$($(1)_arrivals) &: $(2)/inputs.md5
+	@mkdir -p $(2)/arrival
 	@for corner in $$(VIEW_CORNERS); do \
 		echo "views-$(1): timing views at $$$$corner, $$(THREADS) threads"; \
 		VIEWS_REV=$(1) VIEWS_CORNER=$$$$corner VIEWS_DB=$(3)/5_route.odb VIEWS_DIR=$(2) \
@@ -68,6 +91,14 @@ $$($(1)_libs) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef
 			$$(PNR_RUN) $$(FLOW_DIR)/views.tcl > $(2)/views_$$$$corner.log 2>&1 \
 			|| { tail -20 $(2)/views_$$$$corner.log; exit 1; }; \
 		grep "^views:" $(2)/views_$$$$corner.log; \
+		for pair in $$($(1)_mode_sdcs); do \
+			mode=$$$${pair%%:*}; log=$(2)/arrival/$$$${mode}_$$$$corner.log; \
+			echo "views-$(1): $$$$mode clock arrivals at $$$$corner"; \
+			VIEWS_REV=$(1) VIEWS_CORNER=$$$$corner VIEWS_MODE=$$$$mode VIEWS_MODE_SDC=$$$${pair#*:} \
+			VIEWS_DB=$(3)/5_route.odb VIEWS_DIR=$(2) VIEWS_ARRIVAL=$(2)/arrival/$$$${mode}_$$$$corner.txt \
+				$$(PNR_RUN) $$(FLOW_DIR)/views_arrival.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
+			grep "^views_arrival:" $$$$log; \
+		done; \
 	done
 
 # Abstract with the notch free on every layer
@@ -79,11 +110,15 @@ $(2)/$$(DESIGN).lef: $(2)/inputs.md5
 	@grep "^views_lef:" $(2)/views_lef.log
 	$$(NOTCH_CHECK) $$@
 
-# Block constraints and pin order
-$(2)/constraints/%: constraints/% $(2)/inputs.md5
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# Block constraints of each mode, with the default corner first
+$(2)/constraints/$$(DESIGN)_$(1)_%_block.sdc: $$($(1)_arrivals) scripts/block_sdc.py
+	python3 scripts/block_sdc.py --sdc $$(VIEWS_MODE_SDC_$(1)_$$*) --grades $$(VIEWS_GRADES) --grade $$(GRADE) \
+		--helper $$(SIGNOFF_SDC_DIR)/sdc.tcl \
+		$$(foreach corner,$$(VIEW_CORNERS),--arrival $$(corner)=$(2)/arrival/$$*_$$(corner).txt) \
+		--title "Mangerite $$(VIEWS_NAME_$(1)), $$(VIEWS_NAME_$$*) constraints at grade $$(GRADE)" \
+		--target "make views-$(1) GRADE=$$(GRADE)" --output $$@
 
+# Pin order
 $(2)/$$(notdir $$($(1)_pins)): $$($(1)_pins) $(2)/inputs.md5
 	cp $$< $$@
 
@@ -107,6 +142,64 @@ check-lef-notch-fault-$(1):
 	@grep -q "OBS Metal3 RECT 1500 900 1600 1000 lies inside the notch" $(2)/faults/notch_obstruction.log \
 		|| { echo "check-lef-notch-fault-$(1): the planted obstruction is not listed"; exit 1; }
 	@echo "check-lef-notch-fault-$(1): the check failed on the planted obstruction, as it must"
+
+# Port slack under the block constraints and under the project's
+# Each block file is read first by the open timer with nothing else set. Each
+# mode is then timed at each corner in two layout sessions, one with the block
+# constraints and one with the project's, on the routed database and the
+# view's SPEF of that corner. The block constraints take their corner from
+# mangerite_corner, which is left unset at the default corner to check the
+# default. BLOCK_SDC_DIR checks other block constraints.
+check-views-constraints-$(1):
+	@rm -rf $$($(1)_check_dir)
+	@mkdir -p $$($(1)_check_dir)
+	@for file in $$(notdir $$($(1)_block_sdcs)); do \
+		sdc=$$($(1)_check_sdcs)/$$$$file; log=$$($(1)_check_dir)/read_$$$${file%.sdc}.log; \
+		test -f $$$$sdc || { echo "check-views-constraints-$(1): no $$$$sdc, make views-$(1) first"; exit 1; }; \
+		echo "check-views-constraints-$(1): $$$$sdc in the open timer"; \
+		VIEWS_NETLIST=$(2)/$$(DESIGN).v CHECK_SDC=$$$$sdc $$(STA_RUN) $$(FLOW_DIR)/views_sdc_read.tcl > $$$$log 2>&1 \
+			|| { tail -20 $$$$log; exit 1; }; \
+		if grep -E "^(Warning|Error)" $$$$log; then echo "check-views-constraints-$(1): $$$$sdc does not read cleanly"; exit 1; fi; \
+		grep "^views_sdc_read:" $$$$log; \
+	done
+	@for pair in $$($(1)_mode_sdcs); do \
+		mode=$$$${pair%%:*}; \
+		for corner in $$(VIEW_CORNERS); do \
+			for set in project block; do \
+				sdc=$$$${pair#*:}; choose=; \
+				if [ $$$$set = block ]; then \
+					sdc=$$($(1)_check_sdcs)/$$(DESIGN)_$(1)_$$$${mode}_block.sdc; \
+					if [ $$$$corner != $$(VIEWS_DEFAULT_CORNER) ]; then choose=$$$$corner; fi; \
+				fi; \
+				table=$$($(1)_check_dir)/$$$${mode}_$$$${corner}_$$$$set.txt; \
+				echo "check-views-constraints-$(1): $$$$mode at $$$$corner with $$$$sdc$$$${choose:+ for $$$$choose}, $$(THREADS) threads"; \
+				VIEWS_CORNER=$$$$corner VIEWS_DB=$(3)/5_route.odb CHECK_SPEF=$(2)/$$(DESIGN)_$$$$corner.spef \
+				CHECK_SDC=$$$$sdc CHECK_SET=$$$$set CHECK_TABLE=$$$$table CHECK_BLOCK_CORNER=$$$$choose \
+				CHECK_LABEL="$(1) $$$$mode $$$$corner $$$$set" \
+					$$(PNR_RUN) $$(FLOW_DIR)/views_constraints_check.tcl > $$$${table%.txt}.log 2>&1 \
+					|| { tail -20 $$$${table%.txt}.log; exit 1; }; \
+				grep "^check_views_constraints:" $$$${table%.txt}.log; \
+			done; \
+		done; \
+	done
+	python3 scripts/compare_port_slack.py --folder $$($(1)_check_dir) --revision $(1)$$(GRADE_SUFFIX) \
+		--modes $$(VIEWS_MODES) --corners $$(VIEW_CORNERS)
+
+# The check must fail on a copy of the block constraints with one arrival figure 50 ps late
+check-views-constraints-fault-$(1):
+	@rm -rf $(2)/faults/constraints
+	@mkdir -p $(2)/faults/constraints
+	cp $$($(1)_block_sdcs) $(2)/faults/constraints/
+	python3 tests/faults/shift_arrival_figure.py $(2)/faults/constraints/$$(DESIGN)_$(1)_func_block.sdc \
+		--clock px_clk --corner $$(VIEWS_DEFAULT_CORNER) --figure late --shift 0.05
+	@if $$(MAKE) --no-print-directory check-views-constraints-$(1) BLOCK_SDC_DIR=$(2)/faults/constraints \
+			CHECK_DIR=$(2)/faults/constraints_check > $(2)/faults/wrong_arrival.log 2>&1; then \
+		cat $(2)/faults/wrong_arrival.log; \
+		echo "check-views-constraints-fault-$(1): the check passed a wrong arrival figure"; exit 1; fi
+	@grep "check_views_constraints: FAIL" $(2)/faults/wrong_arrival.log | tail -8
+	@grep -q "port slacks differ from the project's" $(2)/faults/wrong_arrival.log \
+		|| { echo "check-views-constraints-fault-$(1): the wrong figure is not reported"; exit 1; }
+	@echo "check-views-constraints-fault-$(1): the check failed on the wrong arrival figure, as it must"
 endef
 
 $(foreach revision,reva revb,$(eval $(call views_rules,$(revision),$(VIEWS_DIR)/$(revision)$(GRADE_SUFFIX),$(or $(VIEWS_SOURCE),$(VIEWS_SOURCE_$(revision))))))
