@@ -14,3 +14,9 @@ doc/notch-reva$(GRADE_SUFFIX).png: $(FINAL)/$(DESIGN).gds scripts/notch_picture.
 
 doc/notch-revb$(GRADE_SUFFIX).png: $(REVB_FINAL)/$(DESIGN).gds scripts/notch_picture.py
 	$(call notch_picture,$<,revision B,$@)
+
+# Routed layout pictures of both revisions of the grade
+.PHONY: layout-pictures
+layout-pictures:
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_PNG=doc/layout$(GRADE_SUFFIX).png
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(REVB_FINAL)/$(DESIGN).def PICTURE_PNG=doc/layout-revb$(GRADE_SUFFIX).png

@@ -53,3 +53,14 @@ TIE_DB ?= $(OUT)/5_route.odb
 .PHONY: tie-wires
 tie-wires:
 	TIE_DB=$(TIE_DB) $(PNR_RUN) $(FLOW_DIR)/tie_wires.tcl 2>&1 | grep "^tie_wires:"
+
+# Power and IR drop over the streaming window
+# The configuration's [power] section averages over the steady window that
+# the workload run prints, so this repeats the window figures of a whole run
+# on the grade's revision A layout, with no other check.
+POWER_WINDOW_OUT := $(SIGNOFF_OUT)/power-window$(GRADE_SUFFIX)
+.PHONY: power-window
+power-window:
+	@test -f $(FINAL)/$(DESIGN).def || { echo "power-window: no layout $(FINAL)/$(DESIGN).def"; exit 1; }
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -j $(THREADS) --out $(POWER_WINDOW_OUT)
+	python3 scripts/power_by_group.py $(POWER_WINDOW_OUT)
