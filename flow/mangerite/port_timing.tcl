@@ -32,7 +32,8 @@ set ahb_inputs {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready
 set ahb_outputs {hreadyout hresp hrdata[*]}
 
 # Read a budget figure of the constraints
-# The pixel share is set in each revision's file, the periods and the bus share in the common body.
+# The pixel share is set in each revision's file, the fabric period and the
+# bus share in the common body, and the pixel period in the grades file.
 proc read_figure {file pattern} {
   set handle [open $file]
   set text [read $handle]
@@ -44,7 +45,11 @@ proc read_figure {file pattern} {
   return $share
 }
 set body_file [file join [file dirname $sdc_file] mangerite_func_body.tcl]
-set px_period [read_figure $body_file {^set px_period ([0-9.]+)}]
+set grades [interp create]
+$grades eval [list source [file join [file dirname $sdc_file] mangerite_grades.tcl]]
+set px_period [$grades eval {set px_period}]
+puts "port_timing: grade [$grades eval {set grade}], px_clk period $px_period ns"
+interp delete $grades
 set h_period [read_figure $body_file {^set h_period ([0-9.]+)}]
 set ahb_share [read_figure $body_file {^set ahb_delay \[expr \{([0-9.]+) \* \$h_period\}\]}]
 
