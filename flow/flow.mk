@@ -16,7 +16,8 @@ FLOORPLAN_INPUTS := $(NETLIST_SYNTH) $(LAYOUT_CONSTRAINTS) tools/tools.mk \
 	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/$(DESIGN)_reva.pins \
 	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/ties.tcl $(wildcard tools/hooks/floorplan.tcl)
 PLACE_INPUTS := $(OUT)/2_floorplan.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
-	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/spares.tcl $(wildcard tools/hooks/place.tcl)
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/cell_ties.tcl \
+	$(wildcard tools/hooks/place.tcl)
 
 CTS_INPUTS := $(OUT)/3_place.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
 	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/clock.tcl $(wildcard tools/hooks/cts.tcl)
@@ -49,7 +50,7 @@ $(OUT)/3_place.odb: $(call stamp,place,$(PLACE_INPUTS))
 	@echo "place: $(DESIGN) at $(THREADS) threads"
 	$(LAYOUT_ENV) $(PNR_RUN) $(FLOW_DIR)/place.tcl > $(OUT)/logs/3_place.log 2>&1 \
 		|| { tail -30 $(OUT)/logs/3_place.log; exit 1; }
-	@grep -E "^(place|scan):|^Design area" $(OUT)/logs/3_place.log
+	@grep -E "^(place|scan|ties):|^Design area" $(OUT)/logs/3_place.log
 	DEF=$(OUT)/3_place.def PNG=$(OUT)/reports/place.png $(PICTURE_RUN) $(OUT)/reports/picture.tcl \
 		> $(OUT)/logs/3_picture.log 2>&1 || { tail -10 $(OUT)/logs/3_picture.log; exit 1; }
 

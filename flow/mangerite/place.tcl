@@ -88,6 +88,11 @@ set_dont_touch [get_cells $spare_kept]
 set_dont_touch [get_nets spare_*]
 puts "place: [llength $spare_centres] spare groups, [llength $spare_cells] spare and tie cells"
 
+# Share the cell ties by place
+# Design repair would split the synthesis ties by fanout alone and leave each
+# new tie far from most of its loads, so the groups are cut here and kept.
+source flow/mangerite/cell_ties.tcl
+
 # Repair slew, load and fanout
 # The functional constraints hold the test controls by case analysis, and a
 # repair leaves such nets alone. The hold is lifted for the repair so that

@@ -56,6 +56,14 @@ set spare_mix {sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_nand2_2 1 sg1
 set macro_tie_fanout 8
 set macro_tie_span 50.0
 
+# Cell ties
+# The constant pins of the standard cells share ties in groups cut by location
+# at placement. Nearly all of them are reset pins of flops without a reset.
+# The span is the half perimeter of a group's box, so 50 um keeps every pin
+# within 25 um of its tie, as for the macro ties.
+set cell_tie_fanout 8
+set cell_tie_span 50.0
+
 # Routing
 set signal_layer_min Metal2
 set signal_layer_max Metal5
