@@ -5,13 +5,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Sort the tie nets by their loads
-# A net counts as a macro tie when every load is a macro pin, and the spare
-# groups' own ties are counted apart.
+# A net counts as a macro tie when every load is a macro pin, and as a reset
+# tie when every load is the reset pin of a flop. The spare groups' own ties
+# are counted apart.
 set lengths {}
 foreach net [$block getNets] {
   set driver ""
   set macro_loads 0
   set cell_loads 0
+  set reset_loads 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
@@ -20,6 +22,9 @@ foreach net [$block getNets] {
       incr macro_loads
     } else {
       incr cell_loads
+      if {[regexp {^sg13g2_s?df} [$master getName]] && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        incr reset_loads
+      }
     }
   }
   if {![regexp {^sg13g2_tie} $driver]} { continue }
@@ -27,6 +32,8 @@ foreach net [$block getNets] {
     set kind spare
   } elseif {$macro_loads && !$cell_loads} {
     set kind macro
+  } elseif {$reset_loads && $reset_loads == $cell_loads && !$macro_loads} {
+    set kind reset
   } elseif {$cell_loads && !$macro_loads} {
     set kind cells
   } else {
@@ -38,7 +45,7 @@ foreach net [$block getNets] {
 }
 
 # Report each kind
-foreach kind {macro cells spare mixed} {
+foreach kind {macro reset cells spare mixed} {
   if {![dict exists $lengths $kind]} {
     puts [format "tie_wires: %-6s    0 nets" $kind]
     continue
