@@ -327,6 +327,24 @@ row past the two rows of capture flops, and its net is kept from every
 repair, so no buffer lands on it. A 256x64 bank has 19 ties and a 256x48 bank
 15, 136 in all.
 
+Cell ties
+---------
+
+Synthesis also ties the reset pin of every flop without a reset, and a few
+other constant inputs, to one tie cell of each value. The placement repair
+split that cell into ties of eight loads with no regard to place, which left
+reset tie nets of up to 890 um on the release 1.1 layout. The placement step
+now cuts the constant pins of the standard cells into groups by location,
+after global placement and the scan stitch. A group holds at most eight pins
+whose box has a half perimeter of at most 50 um, so each pin lies within
+25 um of a tie at the box's middle, as for the macro ties. Reset pins are
+grouped apart from other pins. Each group gets a tie cell of its own at its
+middle, which is legalized with the other cells, and the ties and their nets
+are kept from every repair. A tie whose middle lies in the output corner
+region joins the region's group, because the legalizer keeps every other cell
+out of the region. The spare groups keep their own ties. ``make tie-wires``
+lists the routed tie nets by kind, with the longest of each.
+
 Size and curve node count
 -------------------------
 
