@@ -59,10 +59,12 @@ set macro_tie_span 50.0
 # Cell ties
 # The constant pins of the standard cells share ties in groups cut by location
 # at placement. Nearly all of them are reset pins of flops without a reset.
-# The span is the half perimeter of a group's box, so 50 um keeps every pin
-# within 25 um of its tie, as for the macro ties.
+# The span is the half perimeter of a group's box, so 80 um keeps every pin
+# within 40 um of its tie. A span of 50 um, as for the macro ties, took 544
+# ties for the 3,023 reset pins against 412, which left grade 140 only 77
+# cells under its goal.
 set cell_tie_fanout 8
-set cell_tie_span 50.0
+set cell_tie_span 80.0
 
 # Routing
 set signal_layer_min Metal2
