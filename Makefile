@@ -123,6 +123,15 @@ signoff-revb: gds
 	$(MAKE) --no-print-directory views-revb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS) --out $(SIGNOFF_OUT)/$(RUN_NAME)-revb
 
+# Equivalence of each revision's routed netlist with the RTL
+.PHONY: check-equivalence check-equivalence-revb
+check-equivalence:
+	$(MAKE) --no-print-directory equivalence NETLIST=$(OUT)/final/$(DESIGN).v EQ_DIR=$(OUT)/eqcheck/final
+
+check-equivalence-revb:
+	$(MAKE) --no-print-directory equivalence NETLIST=$(BUILD)/$(DESIGN)$(GRADE_SUFFIX)-revb/final/$(DESIGN).v \
+		EQ_DIR=$(BUILD)/$(DESIGN)$(GRADE_SUFFIX)-revb/eqcheck/final
+
 own-checks:
 	@$(call own_check,check-place)
 	@$(call own_check,check-floorplan)
@@ -133,6 +142,8 @@ own-checks:
 	@$(call own_check,check-xprop)
 	@$(call own_check,check-lef-notch-reva)
 	@$(call own_check,check-views-constraints-reva)
+	@$(call own_check,slew-classes)
+	@$(call own_check,check-equivalence)
 
 own-checks-revb:
 	@$(call own_check,eco-repeat)
@@ -142,6 +153,8 @@ own-checks-revb:
 	@$(call own_check,check-scan-revb)
 	@$(call own_check,check-lef-notch-revb)
 	@$(call own_check,check-views-constraints-revb)
+	@$(call own_check,slew-classes-revb)
+	@$(call own_check,check-equivalence-revb)
 
 # Release runs of both grades and revisions, with every check and nothing open
 release: $(addprefix release-grade-,$(GRADES))

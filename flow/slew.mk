@@ -35,18 +35,25 @@ power-by-group:
 	python3 scripts/power_by_group.py $(POWER_RUN)
 
 # Worst slews by pin class at every corner, on the sign-off extraction of SLEW_RUN
-.PHONY: slew-classes
+# Each class is judged against its limit. SLEW_LIMIT_SCALE scales the
+# limits, so that a tighter one shows the check failing.
+SLEW_LIMIT_SCALE ?= 1.0
+SLEW_CLASS_DIR = $(SLEW_DIR)/$(notdir $(SLEW_RUN))
+.PHONY: slew-classes slew-classes-revb
 slew-classes: scripts/slew_classes.py $(FLOW_DIR)/slew_dump.tcl
-	@mkdir -p $(SLEW_DIR)
+	@mkdir -p $(SLEW_CLASS_DIR)
 	@test -f $(SLEW_RUN)/layout/final.odb || { echo "slew-classes: no sign-off layout in $(SLEW_RUN)"; exit 1; }
 	for corner in slow typ fast; do \
 		spef=$$(ls $(SLEW_RUN)/parasitics/$${corner}_*.spef) || exit 1; \
-		SLEW_CORNER=$$corner SLEW_DB=$(SLEW_RUN)/layout/final.odb SLEW_SPEF=$$spef SLEW_OUT=$(SLEW_DIR)/slews_$$corner.tsv \
-			openroad -no_init -exit -threads $(THREADS) $(FLOW_DIR)/slew_dump.tcl > $(SLEW_DIR)/slews_$$corner.log 2>&1 \
-			|| { tail -20 $(SLEW_DIR)/slews_$$corner.log; exit 1; }; \
+		SLEW_CORNER=$$corner SLEW_DB=$(SLEW_RUN)/layout/final.odb SLEW_SPEF=$$spef SLEW_OUT=$(SLEW_CLASS_DIR)/slews_$$corner.tsv \
+			openroad -no_init -exit -threads $(THREADS) $(FLOW_DIR)/slew_dump.tcl > $(SLEW_CLASS_DIR)/slews_$$corner.log 2>&1 \
+			|| { tail -20 $(SLEW_CLASS_DIR)/slews_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/slew_classes.py slow=$(SLEW_DIR)/slews_slow.tsv typ=$(SLEW_DIR)/slews_typ.tsv \
-		fast=$(SLEW_DIR)/slews_fast.tsv --out $(SLEW_DIR)/slew_classes.txt
+	python3 scripts/slew_classes.py slow=$(SLEW_CLASS_DIR)/slews_slow.tsv typ=$(SLEW_CLASS_DIR)/slews_typ.tsv \
+		fast=$(SLEW_CLASS_DIR)/slews_fast.tsv --limit-scale $(SLEW_LIMIT_SCALE) --out $(SLEW_CLASS_DIR)/slew_classes.txt
+
+slew-classes-revb:
+	$(MAKE) --no-print-directory slew-classes SLEW_RUN=$(SIGNOFF_OUT)/$(RUN_NAME)-revb
 
 # Tie nets by kind, with their routed wire (TIE_DB names another database)
 TIE_DB ?= $(OUT)/5_route.odb

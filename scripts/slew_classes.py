@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
-"""Worst slews by pin class
+"""Worst slews by pin class, judged against each class's limit
 
-Usage: slew_classes.py CORNER=SLEWS.tsv [CORNER=SLEWS.tsv ...] [--out REPORT.txt]
+Usage: slew_classes.py CORNER=SLEWS.tsv [CORNER=SLEWS.tsv ...] [--out REPORT.txt] [--limit-scale S]
+
+Exits 1 when a class's worst slew lies over its limit at any corner.
+--limit-scale scales every limit, so that a tighter one shows the check failing.
 """
 
 import argparse
@@ -28,9 +31,11 @@ def main():
     parser = argparse.ArgumentParser(description="Report the worst slew of each pin class at each corner.")
     parser.add_argument("dumps", nargs="+")
     parser.add_argument("--out")
+    parser.add_argument("--limit-scale", type=float, default=1.0)
     args = parser.parse_args()
 
-    lines = [f"{'class':<16} {'corner':<6} {'pins':>7} {'worst ns':>9} {'limit ns':>9}  pin"]
+    failed = 0
+    lines = [f"{'class':<16} {'corner':<6} {'pins':>7} {'worst ns':>9} {'limit ns':>9} verdict  pin"]
     for item in args.dumps:
         corner, _, path = item.partition("=")
         if corner not in ("slow", "typ", "fast") or not path:
@@ -57,12 +62,18 @@ def main():
             if label not in worst:
                 sys.exit(f"slew_classes: no {label} in {path}")
             slew, pin = worst[label]
-            lines.append(f"{label:<16} {corner:<6} {counts[label]:>7} {slew:>9.3f} {limits[corner]:>9.4f}  {pin}")
+            limit = limits[corner] * args.limit_scale
+            verdict = "PASS" if slew <= limit else "FAIL"
+            failed += verdict == "FAIL"
+            lines.append(f"{label:<16} {corner:<6} {counts[label]:>7} {slew:>9.3f} {limit:>9.4f} {verdict:<7}  {pin}")
+    lines.append(f"slew_classes: {len(lines) - 1 - failed} passed, {failed} failed")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.out:
         with open(args.out, "w", encoding="utf-8") as handle:
             handle.write(text)
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
