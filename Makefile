@@ -64,6 +64,8 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 RUN_NAME := $(DESIGN)$(GRADE_SUFFIX)
+# More options for the whole runs, such as --record
+SIGNOFF_ARGS ?=
 
 # Continuous integration
 # The function checks, the flow through placement with its own checks, the
@@ -116,12 +118,12 @@ signoff-grade:
 
 signoff-reva: gds
 	$(MAKE) --no-print-directory views-reva
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(RUN_NAME)-reva
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(RUN_NAME)-reva
 
 signoff-revb: gds
 	$(MAKE) --no-print-directory eco revb-gds
 	$(MAKE) --no-print-directory views-revb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS) --out $(SIGNOFF_OUT)/$(RUN_NAME)-revb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(RUN_NAME)-revb
 
 # Equivalence of each revision's routed netlist with the RTL
 .PHONY: check-equivalence check-equivalence-revb

@@ -20,9 +20,10 @@ PLACE_INPUTS := $(OUT)/2_floorplan.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
 	$(wildcard tools/hooks/place.tcl)
 
 CTS_INPUTS := $(OUT)/3_place.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
-	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/clock.tcl $(wildcard tools/hooks/cts.tcl)
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/clock.tcl $(FLOW_DIR)/sram_inputs.tcl $(wildcard tools/hooks/cts.tcl)
 ROUTE_INPUTS := $(OUT)/4_cts.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
-	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/markers.tcl $(wildcard tools/hooks/route.tcl)
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/markers.tcl $(FLOW_DIR)/sram_inputs.tcl \
+	$(wildcard tools/hooks/route.tcl)
 FINAL := $(OUT)/final
 
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)

@@ -112,10 +112,58 @@ clock_tree_synthesis -sink_clustering_size $cluster_size -buf_list $tree_buffers
 
 # Buffer long clock wires
 # The tree builder leaves some wires between levels long enough to break the
-# clock-path transition limit of the constraints at the slow corner.
-repair_clock_nets
+# clock-path transition limit of the constraints at the slow corner. The
+# repair's own bound follows the data limit (1,472 um), and grade 160's tree
+# kept a 1,856 um trunk behind a buf_16, whose leaves took 0.188 ns of slew
+# after routing, so clock wires are bounded to a length of their own.
+repair_clock_nets -max_wire_length $clock_wire_max
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Mend slow edges inside the tree
+# The builder sizes its buffers for the slew at the register pins, and grade
+# 160's tree left buffers driving a leaf 700 um away whose input took 0.25 ns
+# after routing. Each tree buffer input over the aim gets its driver a size
+# up, and a driver that is already the strongest gets a buffer halfway to
+# the slow inputs.
+set clock_slew_aim [expr {$clock_slew_share * $clock_slew_limit}]
+for {set round 1} {$round <= 3} {incr round} {
+  set slow_inputs {}
+  foreach pin [get_pins -quiet clkbuf_*/A] {
+    with_output_to_variable text [list report_slews -scene slow -digits 5 $pin]
+    if {![regexp {\^ ([-0-9.]+):([-0-9.]+) v ([-0-9.]+):([-0-9.]+)} $text -> - rise - fall]} {
+      error "clock: no slew at [get_full_name $pin]"
+    }
+    if {max($rise, $fall) <= $clock_slew_aim} { continue }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    dict lappend slow_inputs [get_full_name $driver] $pin
+  }
+  puts "clock: tree round $round, [dict size $slow_inputs] drivers of tree inputs over $clock_slew_aim ns"
+  if {![dict size $slow_inputs]} { break }
+  dict for {name pins} $slow_inputs {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive < 16} {
+      set stronger sg13g2_buf_[expr {$drive * 2}]
+      replace_cell [get_cells $name] $stronger
+      puts "clock: $name $master -> $stronger"
+      continue
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[$block findInst [get_full_name [$pin instance]]] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    set location [list [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}] [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location -buffer_name clkbuf_mend -net_name clknet_mend
+    puts "clock: $name ($master) gets a buffer at [format {%.1f %.1f} {*}$location] um for $count inputs"
+  }
+  estimate_parasitics -placement
+}
 report_cts -out_file $report_dir/cts.rpt
 
 # Hang each SRAM clock on the tree
@@ -232,7 +280,11 @@ report_stage "setup repair"
 set hold_margin 0.10
 set test_controls [get_ports {scan_en}]
 unset_case_analysis $test_controls
+source flow/mangerite/sram_inputs.tcl
+lassign [hold_sram_inputs $block 1] held_nets held_cells
+puts "clock: $held_nets nets and $held_cells cells behind the load mux held from hold repair"
 repair_timing -hold -hold_margin $hold_margin
+hold_sram_inputs $block 0
 set_case_analysis 0 $test_controls
 report_stage "hold repair"
 

@@ -68,7 +68,11 @@ repair_design -slew_margin $slew_margin
 set_case_analysis 0 $test_controls
 repair_timing -setup
 unset_case_analysis $test_controls
+source flow/mangerite/sram_inputs.tcl
+lassign [hold_sram_inputs [ord::get_db_block] 1] held_nets held_cells
+puts "route: $held_nets nets and $held_cells cells behind the load mux held from hold repair"
 repair_timing -hold -hold_margin $hold_margin
+hold_sram_inputs [ord::get_db_block] 0
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 $test_controls
 detailed_placement

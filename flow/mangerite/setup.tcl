@@ -66,6 +66,14 @@ set macro_tie_span 50.0
 set cell_tie_fanout 8
 set cell_tie_span 80.0
 
+# Clock tree
+# Longest clock wire between tree buffers, in um, and the share of the
+# clock-path transition limit that the tree's own inputs aim at, since the
+# routed slew rose up to a third over the placement estimate
+set clock_wire_max 800.0
+set clock_slew_limit 0.17
+set clock_slew_share 0.75
+
 # Routing
 set signal_layer_min Metal2
 set signal_layer_max Metal5
