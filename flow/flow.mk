@@ -87,7 +87,7 @@ FIX_INPUTS := $(OUT)/5_2_route.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
 $(OUT)/5_route.odb: $(call stamp,fix,$(FIX_INPUTS))
 	@mkdir -p $(OUT)/logs $(FINAL)
 	@echo "fix: $(DESIGN) at $(THREADS) threads, up to $(FIX_ROUNDS) rounds"
-	@rm -f $(OUT)/5_3_fix_* $(OUT)/5_2_route.drivers
+	@rm -f $(OUT)/5_3_fix_* $(OUT)/5_2_route.drivers $(OUT)/logs/5_fix_*.log $(OUT)/logs/5_slew_check_*.log
 	input=$(OUT)/5_2_route; for round in $$(seq 1 $$(($(FIX_ROUNDS) + 1))); do \
 		SLEW_DEF=$$input.def SLEW_DRIVERS=$$input.drivers $(OPEN_RUN) $(FLOW_DIR)/slew_check.tcl \
 			> $(OUT)/logs/5_slew_check_$$round.log 2>&1 || { tail -30 $(OUT)/logs/5_slew_check_$$round.log; exit 1; }; \

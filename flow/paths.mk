@@ -45,6 +45,7 @@ $(RECORD): $(PATHS_REPORTS) scripts/worst_paths.py
 ENDPOINTS_RUN_reva ?= $(SIGNOFF_OUT)/$(RUN_NAME)-reva
 ENDPOINTS_RUN_revb ?= $(SIGNOFF_OUT)/$(RUN_NAME)-revb
 ENDPOINTS_DIR ?= $(BUILD)/endpoints$(GRADE_SUFFIX)
+ENDPOINTS_SLACK_MAX ?= 0.0
 ENDPOINTS_SDC_reva := constraints/$(DESIGN)_func.sdc
 ENDPOINTS_SDC_revb := constraints/$(DESIGN)_revb_func.sdc
 ENDPOINTS_CHECKS := func:$(PATHS_SLOW):setup func:$(PATHS_FAST):hold shift:$(PATHS_SLOW):setup shift:$(PATHS_FAST):hold
@@ -62,9 +63,9 @@ endpoint-classes: flow/mangerite/endpoints.tcl scripts/endpoint_classes.py
 			report=$(ENDPOINTS_DIR)/$${revision}_$${mode}_$$kind.tsv; \
 			echo "endpoint-classes: $$revision $$mode $$kind at $$corner, grade $(GRADE), from $$run"; \
 			SIGNOFF_RUN=$$run DEF=$$run/layout/final.def SDC=$$sdc ENDPOINTS_MODE=$$mode ENDPOINTS_CORNER=$$corner \
-				ENDPOINTS_REPORT=$$report THREADS=$(PATHS_THREADS) $(OPEN_RUN) -threads $(PATHS_THREADS) \
+				ENDPOINTS_REPORT=$$report ENDPOINTS_SLACK_MAX=$(ENDPOINTS_SLACK_MAX) THREADS=$(PATHS_THREADS) $(OPEN_RUN) -threads $(PATHS_THREADS) \
 				flow/mangerite/endpoints.tcl > $${report%.tsv}.log 2>&1 || { grep -E "^endpoints:|Error" $${report%.tsv}.log; exit 1; }; \
-			grep "failing endpoints" $${report%.tsv}.log; \
+			grep "endpoints under" $${report%.tsv}.log; \
 		done; \
 	done
 	python3 scripts/endpoint_classes.py $(foreach revision,reva revb,$(foreach check,$(ENDPOINTS_CHECKS),\

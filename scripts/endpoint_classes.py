@@ -97,7 +97,7 @@ def main():
         if not path:
             sys.exit(f"endpoint_classes: give NAME=REPORT, not '{item}'")
         mode, endpoints, worst = read_report(path)
-        print(f"endpoint_classes: {name}: {len(endpoints)} failing endpoints in {path}", file=sys.stderr)
+        print(f"endpoint_classes: {name}: {len(endpoints)} endpoints listed in {path}", file=sys.stderr)
         groups = defaultdict(list)
         for slack, start, end in endpoints:
             groups[classify(mode, start, end)].append(slack)
@@ -108,7 +108,7 @@ def main():
         for label, slack, start, end in worst:
             worst_rows.append((name, label, slack, start, end))
 
-    lines = ["Failing endpoints by class and stage", "",
+    lines = ["Endpoints by class and stage (failing, or under the slack that the run names)", "",
              "=================== ==================== ===== ===== ========= =========",
              "Run                 Class                Stage Count WNS (ns)  TNS (ns)",
              "=================== ==================== ===== ===== ========= ========="]

@@ -82,17 +82,20 @@ if {[llength $missing]} {
 }
 
 # List every failing endpoint with the start of its worst path
+# ENDPOINTS_SLACK_MAX lists the endpoints under another slack instead, to
+# show the near-critical ones of a layout that meets timing.
+set slack_max [expr {[info exists ::env(ENDPOINTS_SLACK_MAX)] ? $::env(ENDPOINTS_SLACK_MAX) : 0.0}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
 set_cmd_units -time ns -capacitance fF -resistance kohm
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
-puts $report "# endpoints: $check, mode $mode, corner $corner"
+puts $report "# endpoints: $check, mode $mode, corner $corner, slack under $slack_max ns"
 puts $report "# def: $def_file"
 puts $report "# spef: $spef_file"
 puts $report "# sdc: $sdc_file"
 puts $report "slack\tstart\tend\tstart_clock\tend_clock"
 set count 0
-foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max] {
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
   set start_clock [get_property $path startpoint_clock]
@@ -125,4 +128,4 @@ foreach {label filter} $classes {
 }
 puts $report "# end of report, $count endpoints"
 close $report
-puts "endpoints: $count failing endpoints written to $report_file"
+puts "endpoints: $count endpoints under $slack_max ns written to $report_file"
