@@ -49,15 +49,6 @@ FORCE:
 
 all: test
 
-include tools/tools.mk
-include flow/flow.mk
-include flow/eco.mk
-include flow/views.mk
-include flow/checks.mk
-include flow/paths.mk
-include flow/pictures.mk
-include flow/slew.mk
-
 # Sign-off command
 # Each grade has its own configuration, and its runs are named after it.
 SIGNOFF := signoff
@@ -66,6 +57,15 @@ SIGNOFF_OUT := $(BUILD)/signoff
 RUN_NAME := $(DESIGN)$(GRADE_SUFFIX)
 # More options for the whole runs, such as --record
 SIGNOFF_ARGS ?=
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/eco.mk
+include flow/views.mk
+include flow/checks.mk
+include flow/paths.mk
+include flow/pictures.mk
+include flow/slew.mk
 
 # Continuous integration
 # The function checks, the flow through placement with its own checks, the

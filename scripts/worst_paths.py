@@ -20,10 +20,13 @@ CLASSES = (
     ("SRAM address", "ends at an SRAM input (``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``, ``A_WEN``, ``A_REN``)"),
     ("port", "starts or ends at a top-level port"),
     ("blend", "register to register, both inside ``u_lut3d``, ``u_split``, ``u_curve`` or ``u_limit``"),
+    ("control", "register to register with either end in the table loader, the pixel flow or the reset "
+                "synchronizers (``u_loader``, ``u_flow``, ``u_reset``)"),
 )
 SRAM = re.compile(r"^u_\w+\.u_bank\d+\.u_sram$")
 SRAM_INPUTS = ("A_ADDR", "A_DIN", "A_BM", "A_MEN", "A_WEN", "A_REN")
 ARITHMETIC = ("u_lut3d.", "u_split.", "u_curve.", "u_limit.")
+CONTROL = ("u_loader.", "u_flow.", "u_reset.")
 CLOCKS = ("px_clk", "hclk")
 
 POINT = re.compile(r"^(Startpoint|Endpoint): (\S+)(?: \((.*)\))?\s*$")
@@ -168,6 +171,8 @@ def classify(path, mode):
         return "port"
     if start.startswith(ARITHMETIC) and end_instance.startswith(ARITHMETIC):
         return "blend"
+    if start.startswith(CONTROL) or end_instance.startswith(CONTROL):
+        return "control"
     return None
 
 
