@@ -68,12 +68,12 @@ include flow/pictures.mk
 include flow/slew.mk
 
 # Continuous integration
-# The function checks, the flow through placement with its own checks, the
+# The function checks of both grades, the flow through placement with its own checks, the
 # equivalence of the placed netlist with the RTL and the early sign-off of
 # the placed layout. A failing own check passes only while its key stands in
 # signoff/pending.
-.PHONY: test test-model test-markers test-function test-flow test-equivalence test-early test-floorplan
-test: test-model test-markers test-function test-flow test-equivalence test-early test-floorplan
+.PHONY: test test-model test-markers test-function test-grades test-flow test-equivalence test-early test-floorplan
+test: test-model test-markers test-function test-grades test-flow test-equivalence test-early test-floorplan
 	@echo "test: every CI check passed"
 
 test-model:
@@ -84,6 +84,16 @@ test-markers:
 
 test-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+
+# The other grades' configurations, design descriptions and bench at their periods
+test-grades:
+	@for grade in $(filter-out $(GRADE),$(GRADES)); do \
+		$(MAKE) --no-print-directory test-grade-function GRADE=$$grade || exit 1; \
+	done
+
+.PHONY: test-grade-function
+test-grade-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function$(GRADE_SUFFIX)
 
 test-flow: check-place
 
