@@ -283,3 +283,106 @@ One fault changed the plan.
        macros, and the setup repair cells fell with the data limit, from
        3,908 to 2,503. Four further changes to the setup repair recovered
        nothing more.
+
+Release 1.2
+-----------
+
+The cases S1 to S5 come from the design review of the architecture plan,
+section Release 1.2 plan, which worked the budgets of the 160 MHz grade
+through the plan, the locked limits of the grade, the release 1.1 records,
+the locked testbench and the macros' Liberty. They are not the second
+reading's S1 to S3 above. The cases F1 to F4 are findings of the review of
+release 1.1, fixed in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix in the plan
+     - Covered by
+   * - S1
+     - high
+     - The macro clock lead window of 0 to 0.3 ns no longer fits at
+       6.25 ns. A 0.3 ns lead leaves the E4 address paths about -0.04 ns,
+       and a lead near zero leaves the read path about +0.1 ns and takes the
+       worst hold at the macro inputs below zero. A delay cell on a shared
+       address or enable net adds at least 0.19 ns.
+     - Grade 160 keeps each lead near grade 140's, the clock check reports
+       every macro's lead at every corner, the read, address and hold
+       budgets are given at both ends of the measured lead, and hold delay
+       stays on the loader's side of the load mux.
+     - ``make check-clock GRADE=160`` (the lead of each macro at the slow,
+       typical and fast corners, and no delay cell between the load mux and
+       the 72 address and enable pins, a check seen to fail with buffers
+       counted as delay cells, and which failed a trial layout); the SRAM
+       budgets at both ends of the lead in ``runs/speed-grade-160.rst``;
+       the SRAM rows of ``runs/worst-paths-reva-160.rst``
+   * - S2
+     - high
+     - Only the 3D banks' address paths had a routed figure, and the plan
+       still gave the first synthesis's ideal-clock figure of about 3 ns for
+       both, which invites moving logic into E4 or E9.
+     - The release 1.1 layouts are timed at 6.25 ns before any change, the
+       routed figures replace the old one, and no logic moves into E4 or E9.
+     - ``make endpoint-classes`` on the release 1.1 runs at grade 160: E4
+       -0.035 ns and E9 -0.130 ns, one endpoint each, in
+       ``runs/speed-grade-160.rst``; no RTL changed in release 1.2
+   * - S3
+     - high
+     - Grade 140 has 246 placed cells and 3.26 mW of headroom to its
+       release 1.1 targets, and splitting the E15 product across registers
+       alone breaks the cell target.
+     - Every shared change is budgeted against that headroom, and changes
+       that widen no register are tried first.
+     - grade 140's whole runs with the release 1.1 goals. Grade 160 closed
+       by its own synthesis and layout of the unchanged RTL, so no RTL
+       change was made. The shared flow changes (SRAM clock chain, cell
+       ties, mended tree edges, hold kept off the SRAM inputs) cost grade
+       140 23 placed cells and saved 0.54 mW (31,277 cells, 89.20 mW)
+   * - S4
+     - high
+     - Sign-off runs the bench at the first clock's period of the design
+       description, so grade 160's figures and power would be at
+       140 Mpixel/s, and the variant files fixed grade 140's folders, views,
+       frozen start and constraints.
+     - Grade 160 has its own design description at 6.25 ns, and the grade is
+       a variable of the variant files and of the constraints.
+     - the grade 160 runs' ``period_ns`` of 6.25, throughput of 160 Mpixel/s
+       and power over the window at 160 Mpixel/s
+   * - S5
+     - medium
+     - The plan counted 17 cycles from the input register and held two
+       stages in reserve, which the locked bench would fail.
+     - The latency is stated both ways, and no stage is held in reserve.
+     - every bench run of both grades (``bench_latency_cycles`` 17)
+   * - F1
+     - medium
+     - The hand-off constraints sourced the sign-off helper from the sign-off
+       machine's install path, so a top-level owner could not read them.
+     - Each revision and grade has block constraints that read on their own,
+       with each clock's mean register arrival written out by corner.
+     - ``make check-views-constraints-reva`` and ``-revb`` for each grade
+       (the same port slacks as the project's constraints within 1 ps), and
+       the ``[[fault]]`` ``views_constraints_wrong_arrival``
+   * - F2
+     - medium
+     - The tie nets on the reset pins of flops without a reset ran up to
+       890 um with eight loads.
+     - Ties of standard-cell pins are cut by location at placement, at most
+       8 pins over 80 um, and kept from the repairs.
+     - ``make tie-wires`` for each grade; the tie rows of
+       ``runs/speed-grade-160.rst``
+   * - F3
+     - low
+     - The window power record named a configuration in a temporary folder.
+     - The window is part of each grade's configuration, and ``make
+       power-window`` repeats its run.
+     - ``make power-window`` and ``runs/power-window.rst``
+   * - F4
+     - low
+     - The slew-table script and the synthesis script named install folders.
+     - Both take them from the Makefile's variables.
+     - ``make slew-tables`` and the synthesis stage of every build

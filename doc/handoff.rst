@@ -4,20 +4,27 @@ Mangerite-CME hand-off notes
 Mangerite-CME comes to you as one flat hardened block, ``mangerite``, in IHP
 SG13G2. Its outline is an L of 2,196.00 x 1,372.56 um, whose northeast notch
 of 1,098.24 x 823.62 um is left free for the halftoner's line buffer, with
-the inner corner at (1,097.76, 548.94). These notes are of release 1.1
-(``runs/recovery-1.1.rst``). Revision A is signed off. Sign-off run
-``mangerite-reva`` ended in SIGNOFF PASS on its routed layout. Revision B is an ECO of that routed layout which
-moves only the 52 ink-out pins and keeps the power grid as it is. Its
-sign-off run ``mangerite-revb`` ended in SIGNOFF PASS as well
-(``runs/revb-eco.rst``). Unless a row names another source, every figure
-below is of the revision A layout that ``mangerite-reva`` signed off (DEF
-SHA-256 ``7bb6c8b8...``, GDS ``3a50cb9d...``).
+the inner corner at (1,097.76, 548.94). These notes are of release 1.2,
+which comes in two speed grades of the same RTL, pins, outline and macros:
+grade 140 with ``px_clk`` at 7.14 ns (140 MHz) and grade 160 with ``px_clk``
+at 6.25 ns (160 MHz). The latency is 16 ``px_clk`` cycles from the input
+register to the output register in both grades (17 from transfer to
+transfer), so one delay setting of the halftoner serves both. Each grade has
+revision A, on today's pin plan, and revision B, an ECO of that grade's
+routed revision A layout which moves only the 52 ink-out pins and keeps the
+power grid as it is. All four sign-off runs (``mangerite-reva``,
+``mangerite-revb``, ``mangerite-160-reva`` and ``mangerite-160-revb``)
+ended in SIGNOFF PASS on the layouts of commit 392bb78
+(``runs/speed-grade-160.rst``). Unless a row names another source, a figure
+of grade 140 is of the revision A layout that ``mangerite-reva`` signed off,
+and a figure of grade 160 of the one that ``mangerite-160-reva`` signed off.
 
 Views
 -----
 
-The small views of each revision are committed in ``views/<revision>/``. The
-large ones stay in ``build/views/<revision>/``, and the committed
+The small views of each revision are committed in ``views/<revision>/`` for
+grade 140 and ``views/<revision>-160/`` for grade 160. The large ones stay in
+``build/views/<revision>/`` (or ``-160``), and the committed
 ``MANIFEST.sha256`` holds their SHA-256 sums. Check a copy with ``sha256sum -c
 MANIFEST.sha256`` in that folder.
 
@@ -38,8 +45,9 @@ File                               Folder                 Contents
 ``mangerite_<corner>.spef``        ``build/views/<rev>/`` parasitics, one file for each corner
 ================================== ====================== ==========================================
 
-``make views`` builds both revisions from their routed databases, and ``make
-views-reva`` or ``make views-revb`` builds one. The targets start no layout
+``make views`` builds both revisions of a grade from their routed databases
+(``GRADE=160`` for grade 160), and ``make views-reva`` or ``make views-revb``
+builds one. The targets start no layout
 stage, so the layout must be built first.
 ``views/README.rst`` describes each view and how it was written.
 
@@ -167,34 +175,39 @@ edge will see more drop than reported, which was not analysed.
 Clock insertion delay
 ---------------------
 
-Balance your tree against the mean register arrival. The port budgets count
-from that point too. The mean is the figure ``clock_arrival_<clock>_func_<corner>_ns``
-of sign-off run ``mangerite-reva``, which times the slow corner with the
-extracted capacitance times 1.12 and the fast corner times 0.88. The range
-is the earliest and latest register clock pin from the clock check
-(``build/mangerite/reports/clock_check_func.txt``, ``make check-clock``),
-which reads nominal RC at every corner with derates of 1. The two bases
-differ, so the slow-corner mean of ``hclk`` lies just above the check's
-range. Both are in
-mode ``func``, and mode ``shift`` gives the same figures in both sources.
+Balance your tree against the mean register arrival of the grade that you
+use. The port budgets count from that point too. The mean is the figure
+``clock_arrival_<clock>_func_<corner>_ns`` of the grade's revision A sign-off
+run, which times the slow corner with the extracted capacitance times 1.12
+and the fast corner times 0.88. The range is the earliest and latest register
+clock pin from the clock check (``build/mangerite[-160]/reports/clock_check_func.txt``,
+``make check-clock``), which reads nominal RC at every corner with derates of
+1. The two bases differ, so a mean can lie just outside the check's range.
+Both are in mode ``func``, and mode ``shift`` gives the same figures. Revision
+B keeps its grade's tree, and its means lie within 0.001 ns of these.
 
-====== ================= ===================== ===================== ==========
-Clock  Corner            Mean arrival (ns),    Register range (ns),  Registers
-                         sign-off              clock check
-====== ================= ===================== ===================== ==========
-px_clk slow_1p08V_125C   1.579                 1.407 to 1.608        3,004
-px_clk typ_1p20V_25C     0.998                 0.909 to 1.052        3,004
-px_clk fast_1p32V_m40C   0.667                 0.624 to 0.728        3,004
-hclk   slow_1p08V_125C   0.552                 0.538 to 0.544        97
-hclk   typ_1p20V_25C     0.351                 0.343 to 0.349        97
-hclk   fast_1p32V_m40C   0.241                 0.236 to 0.241        97
-====== ================= ===================== ===================== ==========
+====== ================= =============== ================= =============== =================
+Clock  Corner            Grade 140 mean  Grade 140 range   Grade 160 mean  Grade 160 range
+                         (ns)            (ns)              (ns)            (ns)
+====== ================= =============== ================= =============== =================
+px_clk slow_1p08V_125C   1.736           1.522 to 1.755    1.674           1.445 to 1.792
+px_clk typ_1p20V_25C     1.083           0.981 to 1.126    1.051           0.926 to 1.163
+px_clk fast_1p32V_m40C   0.712           0.672 to 0.770    0.701           0.635 to 0.804
+hclk   slow_1p08V_125C   0.591           0.574 to 0.584    0.570           0.556 to 0.565
+hclk   typ_1p20V_25C     0.373           0.365 to 0.371    0.363           0.355 to 0.360
+hclk   fast_1p32V_m40C   0.254           0.249 to 0.254    0.249           0.243 to 0.248
+====== ================= =============== ================= =============== =================
 
-The ``px_clk`` registers include the 42 spare flops. Each SRAM's ``A_CLK``
-arrives ahead of its capture flops by design, 0.124 to 0.202 ns at the slow
-corner and 0.047 to 0.083 ns at the fast one (clock check). The port
-registers lie within 0.115 ns of the ``px_clk`` mean and 0.005 ns of the
-``hclk`` mean at every corner (``clocks`` check of ``mangerite-reva``).
+Each grade has 3,004 ``px_clk`` registers, the 42 spare flops included, and 97
+``hclk`` registers. Each SRAM's ``A_CLK`` arrives ahead of its capture flops
+by design, at the slow corner 0.140 to 0.241 ns in grade 140 and 0.155 to
+0.215 ns in grade 160, and at the fast corner 0.056 to 0.100 ns and 0.063 to
+0.089 ns (clock check). The port registers lie within 0.115 ns (grade 140) and
+0.126 ns (grade 160) of the ``px_clk`` mean and 0.005 ns of the ``hclk`` mean
+at every corner (``clocks`` check of each revision A run). If you time the
+block with its timing models, note that grade 160's tree arrives 0.062 ns
+earlier on average than grade 140's at the slow corner, so a top that takes
+both grades must balance each against its own figures.
 
 Port timing
 -----------
@@ -203,58 +216,101 @@ A budget is the input or output delay that the constraints leave to you
 outside the block, counted from the mean clock arrival above. The minimum
 delay of every port is 0, so you must hold each input until that arrival,
 and the hold column is the block's margin beyond it. The figures come from
-the port timing check (``build/mangerite/reports/port_timing.rpt``, ``make
-port-timing``), which times the routed layout with its own extraction at
-nominal RC, setup at the slow corner and hold at the fast corner. Each row
-gives the worst port of its group.
+the port timing check (``build/<folder>/reports/port_timing.rpt``, ``make
+port-timing`` and ``make port-timing-revb``, with ``GRADE=160`` for grade
+160), which times the routed layout with its own extraction at nominal RC,
+setup at the slow corner and hold at the fast corner. Each row gives the
+worst port of its group, and each table is of the layout of its revision and
+grade.
 
 Revision A gives the pixel ports 40% of the ``px_clk`` period and the AHB
-ports 50% of the ``hclk`` period. The table is of the revision A layout.
+ports 50% of the ``hclk`` period, in both grades. Grade 140, revision A:
 
-===================== ==== ========== ==================== ==================
-Port group            Dir  Budget     Worst setup slack    Worst hold slack
-                           (ns)       (ns)                 (ns)
-===================== ==== ========== ==================== ==================
-``px_in_valid``       in   2.856      1.853                0.283
-``px_in_data``        in   2.856      3.062 (``[28]``)     0.134 (``[11]``)
-``px_in_mark``        in   2.856      2.240 (``[0]``)      0.163 (``[1]``)
-``ink_out_ready``     in   2.856      2.308                0.262
-``px_in_ready``       out  2.856      3.268                0.243
-``ink_out_valid``     out  2.856      3.139                0.274
-``ink_out_data``      out  2.856      3.229 (``[1]``)      0.175 (``[40]``)
-``ink_out_mark``      out  2.856      3.264 (``[0]``)      0.234 (``[1]``)
-AHB inputs            in   5.000      2.583 (``hready``)   0.145 (``hresetn``)
-AHB outputs           out  5.000      2.310 (``hresp``)    0.197 (``hrdata[31]``)
-===================== ==== ========== ==================== ==================
+===================== ==== ========== ====================== ==================
+Port group            Dir  Budget     Worst setup slack      Worst hold slack
+                           (ns)       (ns)                   (ns)
+===================== ==== ========== ====================== ==================
+``px_in_valid``       in   2.856      1.914                  0.287
+``px_in_data``        in   2.856      3.057 (``[34]``)       0.134 (``[11]``)
+``px_in_mark``        in   2.856      2.281 (``[0]``)        0.158 (``[1]``)
+``ink_out_ready``     in   2.856      2.274                  0.261
+``px_in_ready``       out  2.856      3.265                  0.244
+``ink_out_valid``     out  2.856      3.191                  0.259
+``ink_out_data``      out  2.856      3.207 (``[7]``)        0.174 (``[41]``)
+``ink_out_mark``      out  2.856      3.270 (``[1]``)        0.214 (``[0]``)
+AHB inputs            in   5.000      2.854 (``hready``)     0.144 (``hresetn``)
+AHB outputs           out  5.000      2.463 (``hresp``)      0.197 (``hrdata[31]``)
+===================== ==== ========== ====================== ==================
 
-Revision B gives the pixel ports 50% and keeps the AHB ports at 50%. The
-table is of the revision B layout, from its own port timing report
-(``make port-timing-revb``, ``build/mangerite-revb/reports/port_timing.rpt``).
-The revision A layout timed with the revision B constraints kept at least
-1.139 ns (``px_in_valid``) on every pixel port, so it kept at least 10% of
-the period spare at its own budget.
+Grade 160, revision A (40% of 6.25 ns):
 
-===================== ==== ========== ==================== ==================
-Port group            Dir  Budget     Worst setup slack    Worst hold slack
-                           (ns)       (ns)                 (ns)
-===================== ==== ========== ==================== ==================
-``px_in_valid``       in   3.570      1.119                0.284
-``px_in_data``        in   3.570      2.347 (``[28]``)     0.134 (``[11]``)
-``px_in_mark``        in   3.570      1.510 (``[0]``)      0.162 (``[1]``)
-``ink_out_ready``     in   3.570      1.467                0.307
-``px_in_ready``       out  3.570      2.553                0.242
-``ink_out_valid``     out  3.570      2.270                0.322
-``ink_out_data``      out  3.570      2.364 (``[15]``)     0.224 (``[10]``)
-``ink_out_mark``      out  3.570      2.368 (``[0]``)      0.261 (``[1]``)
-AHB inputs            in   5.000      2.556 (``hready``)   0.144 (``hresetn``)
-AHB outputs           out  5.000      2.286 (``hresp``)    0.198 (``hrdata[31]``)
-===================== ==== ========== ==================== ==================
+===================== ==== ========== ====================== ==================
+Port group            Dir  Budget     Worst setup slack      Worst hold slack
+                           (ns)       (ns)                   (ns)
+===================== ==== ========== ====================== ==================
+``px_in_valid``       in   2.500      1.455                  0.284
+``px_in_data``        in   2.500      2.824 (``[31]``)       0.144 (``[34]``)
+``px_in_mark``        in   2.500      1.669 (``[1]``)        0.159 (``[1]``)
+``ink_out_ready``     in   2.500      1.521                  0.436
+``px_in_ready``       out  2.500      2.831                  0.218
+``ink_out_valid``     out  2.500      2.718                  0.247
+``ink_out_data``      out  2.500      2.630 (``[6]``)        0.170 (``[44]``)
+``ink_out_mark``      out  2.500      2.684 (``[0]``)        0.241 (``[1]``)
+AHB inputs            in   5.000      3.332 (``hready``)     0.127 (``hresetn``)
+AHB outputs           out  5.000      2.703 (``hreadyout``)  0.199 (``hrdata[10]``)
+===================== ==== ========== ====================== ==================
+
+Revision B gives the pixel ports 50% and keeps the AHB ports at 50%. Grade
+140, revision B:
+
+===================== ==== ========== ====================== ==================
+Port group            Dir  Budget     Worst setup slack      Worst hold slack
+                           (ns)       (ns)                   (ns)
+===================== ==== ========== ====================== ==================
+``px_in_valid``       in   3.570      1.184                  0.288
+``px_in_data``        in   3.570      2.340 (``[34]``)       0.134 (``[11]``)
+``px_in_mark``        in   3.570      1.557 (``[0]``)        0.157 (``[1]``)
+``ink_out_ready``     in   3.570      1.468                  0.292
+``px_in_ready``       out  3.570      2.549                  0.243
+``ink_out_valid``     out  3.570      2.304                  0.312
+``ink_out_data``      out  3.570      2.393 (``[31]``)       0.235 (``[12]``)
+``ink_out_mark``      out  3.570      2.443 (``[1]``)        0.267 (``[0]``)
+AHB inputs            in   5.000      2.824 (``hready``)     0.143 (``hresetn``)
+AHB outputs           out  5.000      2.446 (``hresp``)      0.198 (``hrdata[31]``)
+===================== ==== ========== ====================== ==================
+
+Grade 160, revision B (50% of 6.25 ns):
+
+===================== ==== ========== ====================== ==================
+Port group            Dir  Budget     Worst setup slack      Worst hold slack
+                           (ns)       (ns)                   (ns)
+===================== ==== ========== ====================== ==================
+``px_in_valid``       in   3.125      0.830                  0.283
+``px_in_data``        in   3.125      2.198 (``[31]``)       0.144 (``[32]``)
+``px_in_mark``        in   3.125      1.047 (``[1]``)        0.158 (``[1]``)
+``ink_out_ready``     in   3.125      0.791                  0.470
+``px_in_ready``       out  3.125      2.203                  0.218
+``ink_out_valid``     out  3.125      1.943                  0.294
+``ink_out_data``      out  3.125      1.944 (``[13]``)       0.211 (``[31]``)
+``ink_out_mark``      out  3.125      1.944 (``[0]``)        0.278 (``[1]``)
+AHB inputs            in   5.000      3.323 (``hready``)     0.128 (``hresetn``)
+AHB outputs           out  5.000      2.693 (``hreadyout``)  0.199 (``hrdata[10]``)
+===================== ==== ========== ====================== ==================
+
+Each revision A layout was also timed with the revision B budget, and kept
+at least 1.200 ns (grade 140) and 0.830 ns (grade 160) on every pixel port, so
+each keeps 10% of its period spare at its own budget. The check's figures
+come from its own extraction. Timed on the parasitics of the whole runs, with
+clock gate enables counted as endpoints, grade 160's revision B keeps
++0.361 ns on its pixel inputs (at a clock gate's enable behind
+``ink_out_ready``) and +1.824 ns on its pixel outputs (``runs/speed-grade-160.rst``).
 
 The report leaves out ``htrans[0]``, which reaches no register, and the
 ports below, which the slack items of ``mangerite-reva`` time. ``px_rst_n``
-has a budget of 2.856 ns in both revisions and is bounded to one ``px_clk`` period with no hold
+has a budget of 40% of the period in both revisions (2.856 ns in grade 140,
+2.5 ns in grade 160) and is bounded to one ``px_clk`` period with no hold
 check, because it is asserted asynchronously and released through the reset
-synchronizer (recovery slack 1.771 ns, slow corner). The scan ports take 40%
+synchronizer. The scan ports take 40%
 of their chain's clock in mode ``func`` and 50% of the 20 ns shift period in
 mode ``shift``.
 
@@ -264,22 +320,22 @@ Scan
 Every flop of the logic is a scan flop on one of eight chains, stitched by
 location after placement. Seven chains run on ``px_clk`` and one on ``hclk``,
 so no chain mixes clocks and none needs a lockup latch. The lengths come from
-``build/mangerite/scan_chains.txt``.
+``build/mangerite/scan_chains.txt`` and are the same in both grades.
 
 ===== ======== ======= ================ =================
 Chain Clock    Flops   Scan input       Scan output
 ===== ======== ======= ================ =================
-0     px_clk   423     ``scan_in[0]``   ``scan_out[0]``
+0     px_clk   424     ``scan_in[0]``   ``scan_out[0]``
 1     px_clk   423     ``scan_in[1]``   ``scan_out[1]``
 2     px_clk   423     ``scan_in[2]``   ``scan_out[2]``
 3     px_clk   423     ``scan_in[3]``   ``scan_out[3]``
-4     px_clk   422     ``scan_in[4]``   ``scan_out[4]``
-5     px_clk   422     ``scan_in[5]``   ``scan_out[5]``
-6     px_clk   422     ``scan_in[6]``   ``scan_out[6]``
+4     px_clk   423     ``scan_in[4]``   ``scan_out[4]``
+5     px_clk   423     ``scan_in[5]``   ``scan_out[5]``
+6     px_clk   423     ``scan_in[6]``   ``scan_out[6]``
 7     hclk     97      ``scan_in[7]``   ``scan_out[7]``
 ===== ======== ======= ================ =================
 
-The 3,055 flops on the chains are every flop of the logic. The 42 spare
+The 3,059 flops on the chains are every flop of the logic. The 42 spare
 flops have their scan inputs tied and stay off the chains.
 
 ============= ========================================= =========================================
@@ -290,14 +346,15 @@ Control       Mode ``func``                             Mode ``shift``
 ``scan_mode`` held low                                  held high: the reset synchronizer is
                                                         bypassed, so the tester drives
                                                         ``px_rst_n`` directly
-clocks        ``px_clk`` 7.14 ns, ``hclk`` 10.0 ns      both 20 ns (50 MHz), each from its own
-                                                        tester channel
+clocks        ``px_clk`` 7.14 ns (grade 140) or 6.25 ns both 20 ns (50 MHz), each from its own
+              (grade 160), ``hclk`` 10.0 ns             tester channel
 ============= ========================================= =========================================
 
 In mode ``shift``, sign-off run ``mangerite-reva`` gives a setup slack of
-+6.154 ns at the slow corner, from ``px_rst_n``, and a hold slack of +0.086 ns
-at the fast corner, from ``scan_in[3]`` into a scan data input with the
-minimum input delay of 0.
++5.445 ns at the slow corner, from ``px_rst_n``, and a hold slack of +0.082 ns
+at the fast corner, from ``px_in_data[11]``, and ``mangerite-160-reva``
++6.262 ns and +0.092 ns (from ``scan_in[5]`` into a scan data input), with
+the minimum input delay of 0.
 The timing models are written in mode ``func``, so time shift at the top on
 the flat netlist with the revision's shift block constraints
 (``views/<revision>/constraints/mangerite_<revision>_shift_block.sdc``).
@@ -332,76 +389,83 @@ Power and IR drop
 -----------------
 
 Power and IR drop are judged over a window of steady streaming at full rate
-in the workload run of the testbench, from 324,138 to 395,181 ns (9,950
-``px_clk`` cycles), where every pixel reads the four split SRAMs and three of
-the four 3D SRAMs. The figures are
-from sign-off run ``mangerite-reva`` at the typical corner (1.20 V, 25 C) in
-mode ``func`` (``build/signoff/mangerite-reva/report.json``, with the
-averages from its ``ir/VDD.log`` and ``ir/VSS.log``).
+in the workload run of the testbench, 9,950 ``px_clk`` cycles in which every
+pixel reads the four split SRAMs and three of the four 3D SRAMs: from
+324,138 to 395,181 ns in grade 140 and from 288,347 to 350,534 ns in grade
+160, whose bench runs at 6.25 ns. The figures are from the revision A
+sign-off runs at the typical corner (1.20 V, 25 C) in mode ``func``
+(``report.json``, with the averages from ``ir/VDD.log`` and ``ir/VSS.log``).
 
-=========================== =============================================
-Figure                      Value
-=========================== =============================================
-total power                 89.74 mW
-internal / switching        69.87 / 19.87 mW
-leakage                     0.008 mW
-clock network               7.27 mW
-sequential / combinational  22.25 / 17.99 mW
-SRAM macros                 42.24 mW
-energy over the window      6,375.7 nJ in 71,043 ns
-IR drop, VDD                1.29 mV worst (0.107%), 0.346 mV average
-IR drop, VSS                1.44 mV worst (0.120%), 0.344 mV average
-=========================== =============================================
+=========================== ============================ ============================
+Figure                      Grade 140                    Grade 160
+=========================== ============================ ============================
+total power                 89.20 mW                     102.41 mW
+internal / switching        69.56 / 19.63 mW             79.71 / 22.69 mW
+leakage                     0.007 mW                     0.008 mW
+clock network               6.90 mW                      7.91 mW
+sequential / combinational  22.19 / 17.87 mW             25.13 / 21.13 mW
+SRAM macros                 42.24 mW                     48.25 mW
+energy over the window      6,337.0 nJ in 71,043 ns      6,368.7 nJ in 62,188 ns
+IR drop, VDD                0.91 mV worst (0.076%),      1.03 mV worst (0.086%),
+                            0.343 mV average             0.381 mV average
+IR drop, VSS                1.10 mV worst (0.091%),      1.56 mV worst (0.130%),
+                            0.339 mV average             0.383 mV average
+=========================== ============================ ============================
 
 The drop limit is 3% per rail. The drop is static, with ideal supplies at
-the 43 pin shapes of each net (section Supply pins). The worst VDD point is
-at (882.5, 340.2) and the worst VSS point at (1,052.6, 661.7), near the inner
-corner. The macro power agrees with the macros' Liberty read energy times
-140.06 Mpixel/s for seven reads and one idle 3D bank a pixel, 42.09 mW
-(``runs/power-window.rst`` gives the read energies, ``runs/recovery-1.1.rst``
-the skipped bank).
+the 43 pin shapes of each net (section Supply pins). The macro power agrees
+with the macros' Liberty read energy times the pixel rate for seven reads and
+one idle 3D bank a pixel, 42.09 mW at 140.06 Mpixel/s and 48.08 mW at
+160 Mpixel/s (``runs/power-window.rst`` gives the read energies,
+``runs/recovery-1.1.rst`` the skipped bank).
 
 Worst paths
 -----------
 
-These are the worst paths of sign-off run ``mangerite-reva``. The ten worst
-endpoints of each mode and check are listed in ``runs/worst-paths-reva.rst``.
+These are the worst paths of the revision A sign-off runs. The ten worst
+endpoints of each mode and check are listed in ``runs/worst-paths-reva.rst``
+(grade 140) and ``runs/worst-paths-reva-160.rst`` (grade 160).
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode, check, corner
+   * - Grade
+     - Mode, check, corner
      - Slack (ns)
      - From
      - To
      - Class
-   * - ``func``, setup, slow
-     - +0.484
-     - ``u_split.limit_e14[2]``
-     - ``u_limit.g_ink[4].product_e15[8]``
-     - ink limit
-   * - ``func``, hold, fast
-     - +0.051
-     - ``u_loader.copy_index[2]``
-     - ``u_split.u_bank1.u_sram/A_BM[38]``
-     - SRAM byte mask
-   * - ``shift``, setup, slow
-     - +5.540
-     - ``px_rst_n``
-     - ``u_loader.split_men[1]``
-     - scan
-   * - ``shift``, hold, fast
-     - +0.085
+   * - 140
+     - ``func``, setup, slow
+     - +0.568
+     - ``u_split.g_ink[4].row_e12[1][0]``
+     - ``u_split.g_ink[4].row_term_e13[18]``
+     - blend
+   * - 140
+     - ``func``, hold, fast
+     - +0.082
      - ``px_in_data[11]``
      - ``u_flow.pixel[11]``
-     - scan
+     - port
+   * - 160
+     - ``func``, setup, slow
+     - +0.120
+     - ``u_loader.copy_index[2]``
+     - ``u_loader.access_data[11]``
+     - control
+   * - 160
+     - ``func``, hold, fast
+     - +0.088
+     - ``u_loader.copy_data[31]``
+     - ``u_split.u_bank1.u_sram/A_DIN[31]``
+     - SRAM input
 
-Eight of the ten worst setup paths in mode ``func`` start at bit
-``limit_e14[2]`` of the split lookup and end in the ink limit's products, at
-+0.48 to +0.57 ns. All ten worst hold paths end at SRAM data and mask inputs
-of the split banks, where the loader's write data and index meet the macro's
-hold time of about 0.36 ns. These paths are internal, so nothing at the top
-changes them.
+In grade 160 the worst setup paths run from the loader's table index to its
+read-back register, through the read mux over the tables, and the blend
+products follow at +0.23 ns. The hold paths that come closest end at SRAM
+data inputs, where the loader's write data meets the macro's hold time, and
+at the pixel input register. These paths are internal, except the pixel
+input, whose hold the minimum input delay of 0 sets.
 
 Spare cells
 -----------
@@ -422,7 +486,8 @@ Cell                          Count Use
 tie cells                     126   hold the spare inputs (84 low, 42 high)
 ============================= ===== ==================================================
 
-The 336 spare gates and flops are 1.1% of the 31,254 placed cells. The
+The 336 spare gates and flops are 1.1% of the 31,277 placed cells of grade
+140 and 1.0% of the 32,245 of grade 160. The
 groups are spread over the standard-cell area so that every point of it lies
 within 150 um of a group (``make check-place``). The instances are named
 ``spare_<group>_<cell>_<index>`` (for example ``spare_24_buf_4_0``), and
@@ -438,8 +503,8 @@ scanned. The changed netlist then needs a new equivalence check against the
 RTL, changed too where the function changes, and a new sign-off run. The
 revision B ECO of release 1.0 worked this way: it hooked the spare buffer
 ``spare_24_buf_4_0`` into ``ink_out_data[17]`` (``runs/revb-eco.rst``). In
-release 1.1 the moved ports meet their limits unbuffered, and no spare is
-used.
+releases 1.1 and 1.2 the moved ports meet their limits unbuffered in both
+grades, and no spare is used.
 
 What was not checked
 --------------------
@@ -478,10 +543,12 @@ What was not checked
      - The ``area`` attribute is not the area of the L, so plan with the LEF.
    * - The timing models' clock tree delays
      - The models carry ``min_clock_tree_path`` and ``max_clock_tree_path``
-       tables. At the slow corner and zero input slew
-       (``views/reva/mangerite_slow_1p08V_125C.lib``, rising) they give 1.35
-       and 1.62 ns for ``px_clk`` and 0.50 and 0.51 ns for ``hclk``, below
-       the clock check's range. The models leave out the constraints' input
+       tables. At the slow corner and the least input slew (rising) they
+       give 1.36 and 1.64 ns for ``px_clk`` and 0.52 and 0.52 ns for
+       ``hclk`` in grade 140 (``views/reva/mangerite_slow_1p08V_125C.lib``),
+       and 1.16 and 1.65 ns and 0.50 and 0.51 ns in grade 160
+       (``views/reva-160/``), below or at the low end of the clock check's
+       range. The models leave out the constraints' input
        driver, which may explain the difference, but the two were not
        compared in detail.
    * - Fast corner of the SRAMs
@@ -493,7 +560,7 @@ What was not checked
    * - The kit's extra DRC rules
      - The sign-off runs left them out, as their configuration states for a
        block of over 10,000 cells. A DRC run with them on each revision's
-       GDS found nothing (``runs/drc-extra.rst``).
+       GDS of both grades found nothing (``runs/drc-extra.rst``).
    * - Inside the SRAMs
      - DRC and LVS treat the kit's macros as black boxes.
    * - Antenna rules in the top's context

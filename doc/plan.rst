@@ -3,7 +3,8 @@ Mangerite-CME plan
 
 Mangerite-CME is the color separation engine of an industrial inkjet
 controller. It turns each 12-bit RGB pixel into six 8-bit ink levels (C, M, Y,
-K, light C, light M) at one pixel per cycle of a 140 MHz pixel clock. A pixel
+K, light C, light M) at one pixel per cycle of the pixel clock, 140 MHz in
+speed grade 140 and 160 MHz in speed grade 160. A pixel
 passes three per-channel input curves, a 9x9x9 3D lookup with tetrahedral
 blend that gives hue, lightness and an ink-limit scale, a 33 by 17 split
 lookup with bilinear blend that gives the six inks, and the ink limit. The
@@ -122,8 +123,12 @@ Pipeline
 --------
 
 Stage E0 is the input register. With ``ink_out_ready`` high, a pixel reaches
-the output register E16 exactly 16 cycles after E0. The limit is 18 cycles,
-so two stages are held in reserve for timing fixes.
+the output register E16 exactly 16 cycles after E0, which the testbench
+counts as 17 cycles from the input transfer to the output transfer. Both
+speed grades have this latency, since the halftoner sets one fixed delay for
+both. The limit of 18 cycles would accept one more stage, but every bench run
+would then fail, so no stage is held in reserve and timing is found inside
+the stages below.
 
 ===== ============ ===================================================================================
 Stage Unit         Work in the cycle, ending in a register
@@ -150,7 +155,8 @@ E16   ink_limit    rounding to 8 bits, output register
 Clocks and resets
 -----------------
 
-``px_clk`` (7.14 ns) and ``hclk`` (10.0 ns) are asynchronous. Every signal
+``px_clk`` (7.14 ns in grade 140, 6.25 ns in grade 160) and ``hclk``
+(10.0 ns) are asynchronous. Every signal
 that crosses between them passes a two-flop synchronizer (``sync_2ff``) or is
 a held word that a synchronized handshake qualifies:
 
@@ -193,29 +199,44 @@ Timing budgets
 --------------
 
 All figures are at the slow corner (1.08 V, 125 C) with 5% derate, from the
-kit's Liberty views.
+kit's Liberty views. The grades differ only in the ``px_clk`` period and the
+figures that follow from it.
 
-============================== =========== ===========================================
-Path                           Budget (ns) Derivation
-============================== =========== ===========================================
-px_clk period                  7.14        140 MHz
-setup uncertainty              0.2142      3% of the period
-SRAM read into capture flop    about 1.0   7.14 - 0.21 - 5.5 (clock to output, derated) - setup and 60 um of wire
-SRAM address (E4, E9)          about 3     negative setup of about 0.7 ns at the pins
-pixel input (revision A)       2.856       40% of the period, from the mean clock arrival
-pixel output (revision A)      2.856       40%
-pixel ports (revision B)       3.57        50%, so revision A keeps 10% of the period spare on every port path
-AHB ports                      5.0         50% of the hclk period
-insertion delay                2.7         at most, per domain
-skew                           0.6         at most, per domain
-macro clock lead               0 to 0.3    each ``A_CLK`` at most 0.3 ns ahead of its capture flops, never behind
-============================== =========== ===========================================
+============================== ============ ============ ==========================================
+Path                           Grade 140    Grade 160    Derivation
+                               (ns)         (ns)
+============================== ============ ============ ==========================================
+px_clk period                  7.14         6.25         140 and 160 MHz
+setup uncertainty              0.2142       0.1875       3% of the period
+SRAM read into capture flop    about 1.0    about 0.15   period - uncertainty - 5.6 (clock to output at the tree's
+                                                         0.15 to 0.17 ns slew, derated) - 0.3 (scan flop setup),
+                                                         before wire and the macro's clock lead
+pixel input and output (A)     2.856        2.5          40% of the period, from the mean clock arrival
+pixel ports (B)                3.57         3.125        50%, so revision A keeps 10% of the period spare on every port path
+AHB ports                      5.0          5.0          50% of the hclk period
+crossing bound                 7.0          6.0          below the shorter of the two periods
+insertion delay                2.7          2.7          at most, per domain
+skew                           0.6          0.6          at most, per domain
+macro clock lead               0 to 0.3     0 to 0.3     each ``A_CLK`` ahead of its capture flops, never behind, and
+                                                         the chain set 0.08 ns inside both ends at the slow corner
+============================== ============ ============ ==========================================
 
 The read data path binds. Its slack holds only while each macro's clock
 arrives no later than its capture flops, so the tree gives each macro its
 clock up to 0.3 ns early. An early macro clock also eases hold at the macro
 inputs (0.85 to 1.08 ns at the slow corner), which would otherwise need up to
-two delay cells on about 1,000 input pins.
+two delay cells on about 1,000 input pins. The same lead slows the address
+paths into the macro (E4 and E9) by as much as it speeds the read, so at
+6.25 ns the lead is kept near grade 140's rather than anywhere in the window.
+Hold delay at the macro inputs goes on the loader's side of the load mux,
+since the nets behind the mux carry the pixel address too, and the smallest
+delay cell adds at least 0.19 ns.
+
+The SRAM address paths have no figure of their own from the first synthesis
+any more. Timed on release 1.1's routed layouts at 6.25 ns, the worst 3D bank
+address (E4) had -0.035 ns and the worst split bank address (E9) -0.130 ns,
+one endpoint each. Grade 160's own layout and the lead it measures are given
+with the other routed figures in the grade's record.
 
 Transition limits
 ~~~~~~~~~~~~~~~~~
@@ -336,14 +357,30 @@ split that cell into ties of eight loads with no regard to place, which left
 reset tie nets of up to 890 um on the release 1.1 layout. The placement step
 now cuts the constant pins of the standard cells into groups by location,
 after global placement and the scan stitch. A group holds at most eight pins
-whose box has a half perimeter of at most 50 um, so each pin lies within
-25 um of a tie at the box's middle, as for the macro ties. Reset pins are
+whose box has a half perimeter of at most 80 um, so each pin lies within
+40 um of a tie at the box's middle. A span of 50 um, as for the macro ties,
+took 544 ties for the 3,023 reset pins against 412, which left grade 140 only
+77 placed cells under its goal of 31,500. Reset pins are
 grouped apart from other pins. Each group gets a tie cell of its own at its
 middle, which is legalized with the other cells, and the ties and their nets
 are kept from every repair. A tie whose middle lies in the output corner
 region joins the region's group, because the legalizer keeps every other cell
 out of the region. The spare groups keep their own ties. ``make tie-wires``
 lists the routed tie nets by kind, with the longest of each.
+
+Clock tree edges
+----------------
+
+The tree builder sizes its buffers for the slew at the register pins. Grade
+160's first tree left a 1,856 um trunk behind a buf_16 and level-2 buffers
+driving a single leaf about 700 um away, whose inputs took up to 0.248 ns
+after routing against the clock-path limit of 0.17 ns. After the tree, clock
+wires are bounded to 800 um, and each tree buffer input whose estimated slew
+lies over 75% of the limit (0.1275 ns) gets its driver one size up, or a
+buf_16 halfway to the slow inputs where the driver is already the strongest.
+Routed slew rose by up to a third over the placement estimate, which the 75%
+covers. A tighter wire bound of 500 um was tried and put the skew of grade
+160 at 0.96 ns, because the repair buffers branches one at a time.
 
 Size and curve node count
 -------------------------

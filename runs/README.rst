@@ -112,9 +112,40 @@ run and is written by ``signoff run --record``.
      - 0
      - 468,625
      - 31,254
+   * - `speed-grade-160 <speed-grade-160.rst>`_ (release 1.1 layouts at
+       6.25 ns, before any change)
+     - timing only, on release 1.1's sign-off parasitics
+     - -0.380 (A and B)
+     - -13.77 (A), -13.83 (B)
+     - +0.051 (A and B)
+     - \-
+     - \-
+     - 468,625
+     - 31,254
+   * - `speed-grade-160 <speed-grade-160.rst>`_ (grade 160, both
+       revisions, 392bb78)
+     - both revisions, SIGNOFF PASS in the whole runs
+     - +0.120 (A and B)
+     - 0
+     - +0.088 (A and B)
+     - \-
+     - 0
+     - 475,520
+     - 32,245
+   * - `speed-grade-160 <speed-grade-160.rst>`_ (grade 140 on the release
+       1.2 flow, 392bb78)
+     - both revisions, SIGNOFF PASS in the whole runs
+     - +0.568 (A), +0.567 (B)
+     - 0
+     - +0.082 (A), +0.083 (B)
+     - \-
+     - 0
+     - 468,150
+     - 31,277
 
 Other records: `router-markers <router-markers.rst>`_ (the router's markers at
 the ink-out pins), `power-window <power-window.rst>`_ (power over the
-streaming window) and `worst-paths-reva <worst-paths-reva.rst>`_ (the ten
-worst paths of each mode, generated) and `drc-extra <drc-extra.rst>`_ (the
-kit's extra rule decks on both revisions).
+streaming window), `worst-paths-reva <worst-paths-reva.rst>`_ and
+`worst-paths-reva-160 <worst-paths-reva-160.rst>`_ (the ten worst paths of
+each mode of either grade, generated) and `drc-extra <drc-extra.rst>`_ (the
+kit's extra rule decks on every released layout).

@@ -24,23 +24,36 @@ in Verilator, against 9.3 s before.
 Window run
 ----------
 
-The window figures come from a scratch run on the routed revision A layout
-of commit f923984, with a copy of the sign-off configuration kept outside the
-repository. The copy includes the revision A part and the limits directly,
-has no variant, and gives the power check these lines::
+The window figures come from a run on the routed revision A layout of
+commit f923984, taken before the window became part of the sign-off
+configuration. The configuration that it used was a copy outside the
+repository, with these lines for the power check::
 
     [power]
     mode = "func"
     from_ns = "stream_start_ns"
     to_ns = "stream_end_ns"
 
-It was run as ``signoff run /tmp/power_window.toml --only power,ir -j 4``,
-so it is no sign-off. The power check reported::
+Those lines now stand in ``signoff/mangerite-common.toml``, which both
+grades' configurations include, so every whole run reports the power over
+the window. To repeat the power and IR checks alone on a grade's revision A
+layout, run::
+
+    make power-window            # grade 140, into build/signoff/power-window
+    make power-window GRADE=160  # grade 160, into build/signoff/power-window-160
+
+The run is no sign-off, since it leaves the other checks out. At commit
+f923984 its power check reported::
 
     PASS  power        4 of 4 items passed, 132 s
             note: activity is counted from 324138 to 395181 ns of the run's 395421
     PASS  ir           2 of 2 items passed, 192 s
     figures: power_mw=97.199
+
+On the release 1.2 layouts of commit 392bb78, ``make power-window`` gave
+89.200 mW for grade 140 and 102.411 mW for grade 160, the same figures as
+the whole runs ``mangerite-reva`` and ``mangerite-160-reva``. Grade 160's
+bench runs at 6.25 ns, so its window spans the same 9,950 cycles in 62,188 ns.
 
 The whole-run column below is the sign-off run of commit f923984
 (`signoff-pass <signoff-pass.rst>`_). Both are at the typical corner
