@@ -4,7 +4,8 @@ DRC with the kit's extra rules
 The sign-off runs leave the kit's extra rule decks out, as the configuration
 states for a block of over 10,000 cells. They ran once on each revision's
 released GDS, by the command that ``make drc-extra`` runs (``signoff run signoff/mangerite.toml
--D decks=extra --only drc``, and ``-D variant=revb`` for revision B):
+-D decks=extra --only drc``, and ``-D variant=revb`` for revision B, with
+``signoff/mangerite-160.toml`` for grade 160, ``make drc-extra GRADE=160``):
 
 ======== ================================ ====================== ===========
 Revision GDS (SHA-256)                    Output                 Result
@@ -17,6 +18,14 @@ A, 1.1   ``3a50cb9d...`` (commit c4efadf) build/signoff/         PASS, 3 of 3
                                           drc-extra-reva         items, 887 s
 B, 1.1   ``de1c543d...`` (commit c4efadf) build/signoff/         PASS, 3 of 3
                                           drc-extra-revb         items, 886 s
+A, 1.2,  ``d8a63ed4...`` (commit 392bb78) build/signoff/         PASS, 3 of 3
+grade 140                                 drc-extra-reva         items, 1161 s
+B, 1.2,  ``5f56e3de...`` (commit 392bb78) build/signoff/         PASS, 3 of 3
+grade 140                                 drc-extra-revb         items, 1190 s
+A, 1.2,  ``1d8e62e6...`` (commit 392bb78) build/signoff/         PASS, 3 of 3
+grade 160                                 drc-extra-160-reva     items, 1141 s
+B, 1.2,  ``3faf6c45...`` (commit 392bb78) build/signoff/         PASS, 3 of 3
+grade 160                                 drc-extra-160-revb     items, 1206 s
 ======== ================================ ====================== ===========
 
 From the revision A run::
@@ -28,8 +37,10 @@ From the revision A run::
 The clean build of release 1.0 (commit ec6798c) wrote both GDS files again
 with the same SHA-256 sums, so these runs hold for it and were not repeated.
 Release 1.1 changed both layouts, so both revisions ran again on the GDS of
-the whole runs in ``runs/recovery-1.1.rst``.
+the whole runs in ``runs/recovery-1.1.rst``. Release 1.2 changed grade 140's
+layouts and added grade 160's, so all four ran on the GDS of the whole runs
+in ``runs/speed-grade-160.rst``, two at a time at three threads each.
 
-Every marker database of all four runs (front end, back end, wells and the
+Every marker database of all eight runs (front end, back end, wells and the
 six extra decks) holds no item, so no rule broke and none is listed. The kit's
 macros are black boxes there, and density was not checked.
