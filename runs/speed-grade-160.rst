@@ -205,6 +205,16 @@ timing of the whole run ``mangerite-160-revb`` holds revision B's pixel ports
 to the 50% budget (3.125 ns) with +0.361 ns on the inputs and +1.824 ns on
 the outputs.
 
+Clean clone
+-----------
+
+A clean clone of the release commit, e9bc64b, ran ``make -j 2 signoff
+THREADS=6`` in 36 minutes and ``make -j 2 release THREADS=6`` in 31. It
+rebuilt all four layouts byte for byte with the same figures. The four whole
+runs ended in SIGNOFF PASS (31, 33, 31 and 33 checks) and the 40 own checks
+passed. The four release runs ended in SIGNOFF PASS too, with faults 9 of 9
+(revision A) and 12 of 12 (revision B) in each grade.
+
 Grade 160 against grade 140
 ---------------------------
 
