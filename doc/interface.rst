@@ -105,6 +105,26 @@ stalls the pipeline. ``px_in_ready`` falls in the cycle after the first
 one in which offered inks are not taken, so at most one more pixel is taken
 while the output is held.
 
+Ink levels
+~~~~~~~~~~
+
+Each ink of ``ink_out_data`` is the rounded ink of the plan's ink limit, 0 to
+255. In REVISION 1 an ink whose rounded level is 1 is sent as 0, and every
+other level is sent unchanged. Each of the six inks is judged on its own, so
+in a pixel with C at level 1 and M at level 2 only C changes. The marks, the
+order, the latency and the handshake are the same in both revisions.
+
+======================== ============= =============
+Rounded ink              REVISION 0    REVISION 1
+======================== ============= =============
+0                        0             0
+1                        1             0
+2 to 255                 unchanged     unchanged
+======================== ============= =============
+
+Flow control
+~~~~~~~~~~~~
+
 ``px_in_ready`` is low:
 
 * while the pixel side is in reset, and for at least 4 and at most 8 cycles
@@ -148,7 +168,7 @@ Address                         Name  Access      Contents
 =============================== ===== =========== =================================================
 0x0000                          CTRL  RW          bit 0 REQ, other bits read 0
 0x0004                          STAT  RO          bit 0 REQ, bit 1 GRANT, bit 2 BUSY, bit 3 PXRST
-0x0008                          INFO  RO          bits 7:0 CURVE_NODES, other bits 0
+0x0008                          INFO  RO          bits 7:0 CURVE_NODES, bits 15:8 REVISION, other bits 0
 0x1000 + 0x200 c + 4 n          node  granted     curve c (0 R, 1 G, 2 B), node n < CURVE_NODES, bits 12:0
 0x4000 + 0x800 k + 8 w + 4 h    3D    granted     3D bank k (0 to 3), word w (0 to 255), half h
 0x8000 + 0x800 k + 8 w + 4 h    split granted     split bank k (0 to 3), word w (0 to 255), half h
@@ -161,6 +181,12 @@ Half 0 of a table word is its bits 31:0 and half 1 its bits 63:32 (3D) or
 0). Bits 63:60 of a 3D word are stored as written and are not used by the
 pixel path. A curve node is stored as ``hwdata[12:0]``, and reads return it in
 bits 12:0 with the other bits 0. A half write changes only that half.
+
+REVISION is the metal revision of the block, 0 on the base layers and 1 after
+the metal change ``eco1``. At 17 curve nodes INFO reads 0x0000_0011 in
+revision 0 and 0x0000_0111 in revision 1. Software should read INFO once
+after ``hresetn`` and take REVISION from bits 15:8, since it tells whether
+level-1 inks are suppressed (see Ink levels).
 
 The status bits are synchronized copies of the pixel side's state and lag it
 by up to three ``hclk`` cycles:

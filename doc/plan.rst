@@ -119,6 +119,24 @@ Each ink is scaled by (*Q* + 1) / 1024 and rounded once:
 Limit 1023 passes every ink unchanged, since the result is then the rounded
 *B* / 2048, and limit 0 gives 0.
 
+The metal revision (INFO bits 15:8, see the interface notes) sets what the
+block sends for a rounded ink of 1:
+
+======== ==========================================================================
+REVISION Ink sent
+======== ==========================================================================
+0        the rounded ink, 0 to 255 (the base layers of releases 1.0 to 1.2)
+1        0 where the rounded ink is 1, else the rounded ink (metal change ``eco1``)
+======== ==========================================================================
+
+Each of the six inks is judged on its own, so a pixel may have one ink
+suppressed and the others sent as rounded. A level of 1 in 255 lays isolated
+single drops in highlights, which show as grain. In E16 the rounded ink is
+*P*\ [8:1] + *P*\ [0] of the 9-bit E15 product *P*, which is 1 exactly when *P*
+is 1 or 2. Only bit 0 of each ink changes, to (*P*\ [1] xor *P*\ [0]) and
+(*P*\ [8:2] != 0), so latency, handshake and marks are the same in both
+revisions.
+
 Pipeline
 --------
 
