@@ -7,26 +7,18 @@ released GDS, by the command that ``make drc-extra`` runs (``signoff run signoff
 -D decks=extra --only drc``, and ``-D variant=revb`` for revision B, with
 ``signoff/mangerite-160.toml`` for grade 160, ``make drc-extra GRADE=160``):
 
-======== ================================ ====================== ===========
-Revision GDS (SHA-256)                    Output                 Result
-======== ================================ ====================== ===========
-A, 1.0   ``e1c2801b...`` (commit dc65656) build/signoff/         PASS, 3 of 3
-                                          reva-drc-extra         items, 779 s
-B, 1.0   ``e36483b3...`` (commit 1f5311c) build/signoff/         PASS, 3 of 3
-                                          revb-drc-extra         items, 1107 s
-A, 1.1   ``3a50cb9d...`` (commit c4efadf) build/signoff/         PASS, 3 of 3
-                                          drc-extra-reva         items, 887 s
-B, 1.1   ``de1c543d...`` (commit c4efadf) build/signoff/         PASS, 3 of 3
-                                          drc-extra-revb         items, 886 s
-A, 1.2,  ``d8a63ed4...`` (commit 392bb78) build/signoff/         PASS, 3 of 3
-grade 140                                 drc-extra-reva         items, 1161 s
-B, 1.2,  ``5f56e3de...`` (commit 392bb78) build/signoff/         PASS, 3 of 3
-grade 140                                 drc-extra-revb         items, 1190 s
-A, 1.2,  ``1d8e62e6...`` (commit 392bb78) build/signoff/         PASS, 3 of 3
-grade 160                                 drc-extra-160-reva     items, 1141 s
-B, 1.2,  ``3faf6c45...`` (commit 392bb78) build/signoff/         PASS, 3 of 3
-grade 160                                 drc-extra-160-revb     items, 1206 s
-======== ================================ ====================== ===========
+================= ================================ ================================ ==========================
+Revision          GDS (SHA-256)                    Output                           Result
+================= ================================ ================================ ==========================
+A, 1.0            ``e1c2801b...`` (commit dc65656) build/signoff/reva-drc-extra     PASS, 3 of 3 items, 779 s
+B, 1.0            ``e36483b3...`` (commit 1f5311c) build/signoff/revb-drc-extra     PASS, 3 of 3 items, 1107 s
+A, 1.1            ``3a50cb9d...`` (commit c4efadf) build/signoff/drc-extra-reva     PASS, 3 of 3 items, 887 s
+B, 1.1            ``de1c543d...`` (commit c4efadf) build/signoff/drc-extra-revb     PASS, 3 of 3 items, 886 s
+A, 1.2, grade 140 ``d8a63ed4...`` (commit 392bb78) build/signoff/drc-extra-reva     PASS, 3 of 3 items, 1161 s
+B, 1.2, grade 140 ``5f56e3de...`` (commit 392bb78) build/signoff/drc-extra-revb     PASS, 3 of 3 items, 1190 s
+A, 1.2, grade 160 ``1d8e62e6...`` (commit 392bb78) build/signoff/drc-extra-160-reva PASS, 3 of 3 items, 1141 s
+B, 1.2, grade 160 ``3faf6c45...`` (commit 392bb78) build/signoff/drc-extra-160-revb PASS, 3 of 3 items, 1206 s
+================= ================================ ================================ ==========================
 
 From the revision A run::
 

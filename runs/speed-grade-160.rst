@@ -110,14 +110,14 @@ the worst path of each SRAM class). Revision B gives the same figures within
 Class                      Release 1.1 at 6.25 ns    Grade 160, revision A     Cause and fix
                            (A, count / WNS)          (count / worst slack)
 ========================== ========================= ========================= ===========================================
-blend and limit E15        22 / -0.380               0 / over +0.3                     product mapped for 6.25 ns
-blend and limit E11        28 / -0.325               0 / +0.233                     product mapped for 6.25 ns
-blend and limit E7         29 / -0.255               0 / +0.228                      product mapped for 6.25 ns
-blend and limit E13        17 / -0.211               0 / +0.263                     product mapped for 6.25 ns
-curve E2                   3 / -0.115                0 / over +0.3                      product mapped for 6.25 ns
-table loader               3 / -0.139                0 / +0.120                  read-back mux mapped and repaired
-SRAM address E4            1 / -0.035                0 / +0.440                      repaired at the grade's period
-SRAM address E9            1 / -0.130                0 / +0.488                      repaired at the grade's period
+blend and limit E15        22 / -0.380               0 / over +0.3             product mapped for 6.25 ns
+blend and limit E11        28 / -0.325               0 / +0.233                product mapped for 6.25 ns
+blend and limit E7         29 / -0.255               0 / +0.228                product mapped for 6.25 ns
+blend and limit E13        17 / -0.211               0 / +0.263                product mapped for 6.25 ns
+curve E2                   3 / -0.115                0 / over +0.3             product mapped for 6.25 ns
+table loader               3 / -0.139                0 / +0.120                read-back mux mapped and repaired
+SRAM address E4            1 / -0.035                0 / +0.440                repaired at the grade's period
+SRAM address E9            1 / -0.130                0 / +0.488                repaired at the grade's period
 ========================== ========================= ========================= ===========================================
 
 The first grade 160 layouts signed off in both revisions (+0.136 and
@@ -166,10 +166,10 @@ routed layout with its own extraction at nominal RC:
 ======= ========= ===================== =====================
 Grade   Corner    Lead, 8 macros (ns)   Capture flops
 ======= ========= ===================== =====================
-140     slow      0.140 to 0.241               64 (3D), 48 (split)
+140     slow      0.140 to 0.241        64 (3D), 48 (split)
 140     typical   0.091 to 0.155
 140     fast      0.056 to 0.100
-160     slow      0.155 to 0.215               64 (3D), 48 (split)
+160     slow      0.155 to 0.215        64 (3D), 48 (split)
 160     typical   0.101 to 0.137
 160     fast      0.063 to 0.089
 ======= ========= ===================== =====================
@@ -201,7 +201,7 @@ their nets again with no buffer, no spare, and no instance added, removed,
 moved or changed, so it adds no flop. The supply wiring stayed at 35,806
 shapes and vias. The moved ports kept 34.1% of their slew limits, +0.378 ns
 of setup and +0.185 ns of hold at the ECO's own timing, and the port timing
-timing of the whole run ``mangerite-160-revb`` holds revision B's pixel ports
+of the whole run ``mangerite-160-revb`` holds revision B's pixel ports
 to the 50% budget (3.125 ns) with +0.361 ns on the inputs and +1.824 ns on
 the outputs.
 
@@ -229,18 +229,20 @@ px_clk period                  7.14 ns               6.25 ns
 placed cells                   31,277                32,245
 cell area                      468,150 um2           475,520 um2
 power over the window          89.20 mW              102.41 mW
-  clock network                6.90 mW               7.91 mW
-  sequential                   22.19 mW              25.13 mW
-  combinational                17.87 mW              21.13 mW
-  macros                       42.24 mW              48.25 mW
-setup WNS, slow / typ / fast   +0.568 / +2.582 /     +0.120 / +2.102 /
-                               +3.168 ns             +2.649 ns
-hold WNS, slow / typ / fast    +0.312 / +0.172 /     +0.312 / +0.171 /
-                               +0.082 ns             +0.088 ns
+power, clock network           6.90 mW               7.91 mW
+power, sequential              22.19 mW              25.13 mW
+power, combinational           17.87 mW              21.13 mW
+power, macros                  42.24 mW              48.25 mW
+setup WNS, slow                +0.568 ns             +0.120 ns
+setup WNS, typical             +2.582 ns             +2.102 ns
+setup WNS, fast                +3.168 ns             +2.649 ns
+hold WNS, slow                 +0.312 ns             +0.312 ns
+hold WNS, typical              +0.172 ns             +0.171 ns
+hold WNS, fast                 +0.082 ns             +0.088 ns
 TNS, setup and hold            0 at every corner     0 at every corner
 px_clk insertion, slow         1.755 ns              1.792 ns
-px_clk skew, slow              0.233 ns             0.347 ns
-macro clock lead, slow         0.140 to 0.241               0.155 to 0.215
+px_clk skew, slow              0.233 ns              0.347 ns
+macro clock lead, slow         0.140 to 0.241 ns     0.155 to 0.215 ns
 IR drop, worst rail            0.091% (1.10 mV)      0.130% (1.56 mV)
 wire length                    2,086,644 um          2,131,865 um
 ============================== ===================== =====================
@@ -295,14 +297,14 @@ most eight within 80 um (half perimeter) after global placement, each with a
 tie at its middle, kept from the repairs. The routed tie nets by kind
 (``make tie-wires``):
 
-========= ========================== ========================== ==========================
-Kind      Release 1.1, grade 140     Grade 140                  Grade 160
-========= ========================== ========================== ==========================
+========= =========================== =========================== ===========================
+Kind      Release 1.1, grade 140      Grade 140                   Grade 160
+========= =========================== =========================== ===========================
 macro     136 nets, longest 77.9 um   136 nets, longest 75.7 um   136 nets, longest 78.8 um
 reset     379 nets, longest 890.0 um  412 nets, longest 131.4 um  415 nets, longest 131.7 um
 other     1 net, 207.9 um (8 loads)   1 net, 16.6 um (1 load)     1 net, 4.0 um (1 load)
 spare     126 nets, longest 57.8 um   126 nets, longest 57.7 um   126 nets, longest 51.6 um
-========= ========================== ========================== ==========================
+========= =========================== =========================== ===========================
 
 A span of 50 um was built first. It took 544 ties, kept the longest reset tie
 at 91.8 um, and left grade 140 at 31,423 placed cells, 77 under its goal, so
