@@ -35,13 +35,17 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 # Content stamps
 # A stamp is rewritten only when the digest of its inputs changes, so a stage is
 # redone after a change of content and never after a mere touch or a fresh clone.
-# Usage: a target depends on $(call stamp,NAME,FILES) and on nothing else of FILES.
-stamp = $(STAMPS)/$(1).md5$(eval $(call stamp_rule,$(1),$(2)))
-define stamp_rule
-$(STAMPS)/$(1).md5: FORCE
+# Usage: a target depends on $(call stamp,NAME,FILES) and on nothing else of FILES;
+# $(call stamp_in,FOLDER,NAME,FILES) keeps the stamp in another folder.
+stamp = $(call stamp_in,$(STAMPS),$(1),$(2))
+stamp_in = $(1)/$(2).md5$(eval $(call stamp_rule_in,$(1),$(2),$(3)))
+# Each run writes its digest to a file of its own first, so that makes that
+# run side by side never share one.
+define stamp_rule_in
+$(1)/$(2).md5: FORCE
 	@mkdir -p $$(@D)
-	@cat $(2) | md5sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $(1) changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); cat $(3) | md5sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp $(2) changed"; fi
 endef
 
 .PHONY: FORCE all test
@@ -61,6 +65,7 @@ SIGNOFF_ARGS ?=
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco1.mk
 include flow/views.mk
 include flow/checks.mk
 include flow/paths.mk
@@ -72,9 +77,13 @@ include flow/slew.mk
 # equivalence of the placed netlist with the RTL and the early sign-off of
 # the placed layout. A failing own check passes only while its key stands in
 # signoff/pending.
-.PHONY: test test-model test-markers test-function test-grades test-flow test-equivalence test-early test-floorplan
-test: test-model test-markers test-function test-grades test-flow test-equivalence test-early test-floorplan
+.PHONY: test test-docs test-model test-markers test-function test-grades test-eco1 test-flow test-equivalence test-early test-floorplan
+test: test-docs test-model test-markers test-function test-grades test-eco1 test-flow test-equivalence test-early test-floorplan
 	@echo "test: every CI check passed"
+
+# Every document must parse without a warning
+test-docs:
+	python3 scripts/check_docs.py $$(git ls-files '*.rst')
 
 test-model:
 	python3 -m pytest -q model
@@ -94,6 +103,9 @@ test-grades:
 .PHONY: test-grade-function
 test-grade-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function$(GRADE_SUFFIX)
+
+# The metal change eco1: its patched copy, design description and bench
+test-eco1: test-eco1-function
 
 test-flow: check-place
 
@@ -116,8 +128,14 @@ own_check = if $(MAKE) --no-print-directory $(1); then echo "own check $(1): pas
 	elif grep -qE '^$(1)[[:space:]]' signoff/pending 2>/dev/null; then echo "own check $(1): FAIL, listed as pending"; \
 	else echo "own check $(1): FAIL"; exit 1; fi
 
-.PHONY: signoff signoff-grade signoff-reva signoff-revb own-checks own-checks-revb release release-grade drc-extra
-signoff: $(addprefix signoff-grade-,$(GRADES))
+.PHONY: signoff signoff-grade signoff-reva signoff-revb own-checks own-checks-revb release release-grade drc-extra drc-extra-eco1
+# The patched copy of eco1 is made once, ahead of the grades that share it.
+signoff:
+	$(MAKE) --no-print-directory eco1-source
+	$(MAKE) --no-print-directory signoff-grades
+
+.PHONY: signoff-grades
+signoff-grades: $(addprefix signoff-grade-,$(GRADES))
 
 signoff-grade-%:
 	$(MAKE) --no-print-directory -j 1 signoff-grade GRADE=$*
@@ -125,6 +143,8 @@ signoff-grade-%:
 signoff-grade:
 	$(MAKE) --no-print-directory -j 1 signoff-reva signoff-revb
 	$(MAKE) --no-print-directory -j 1 own-checks own-checks-revb
+	$(MAKE) --no-print-directory -j 1 signoff-reva-eco1 signoff-revb-eco1
+	$(MAKE) --no-print-directory -j 1 own-checks-eco1
 
 signoff-reva: gds
 	$(MAKE) --no-print-directory views-reva
@@ -138,11 +158,11 @@ signoff-revb: gds
 # Equivalence of each revision's routed netlist with the RTL
 .PHONY: check-equivalence check-equivalence-revb
 check-equivalence:
-	$(MAKE) --no-print-directory equivalence NETLIST=$(OUT)/final/$(DESIGN).v EQ_DIR=$(OUT)/eqcheck/final
+	$(MAKE) --no-print-directory equivalence NETLIST=$(OUT)/final/$(DESIGN).v EQ_DIR=$(OUT)/equivalence/final
 
 check-equivalence-revb:
 	$(MAKE) --no-print-directory equivalence NETLIST=$(BUILD)/$(DESIGN)$(GRADE_SUFFIX)-revb/final/$(DESIGN).v \
-		EQ_DIR=$(BUILD)/$(DESIGN)$(GRADE_SUFFIX)-revb/eqcheck/final
+		EQ_DIR=$(BUILD)/$(DESIGN)$(GRADE_SUFFIX)-revb/equivalence/final
 
 own-checks:
 	@$(call own_check,check-place)
@@ -169,7 +189,12 @@ own-checks-revb:
 	@$(call own_check,check-equivalence-revb)
 
 # Release runs of both grades and revisions, with every check and nothing open
-release: $(addprefix release-grade-,$(GRADES))
+release:
+	$(MAKE) --no-print-directory eco1-source
+	$(MAKE) --no-print-directory release-grades
+
+.PHONY: release-grades
+release-grades: $(addprefix release-grade-,$(GRADES))
 
 release-grade-%:
 	$(MAKE) --no-print-directory -j 1 release-grade GRADE=$*
@@ -177,8 +202,18 @@ release-grade-%:
 release-grade:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(SIGNOFF_OUT)/release$(GRADE_SUFFIX)-reva
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb --release -j $(THREADS) --out $(SIGNOFF_OUT)/release$(GRADE_SUFFIX)-revb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=reva-eco1 $(ECO1_SIGNOFF_ARGS) --release -j $(THREADS) \
+		--out $(SIGNOFF_OUT)/release$(GRADE_SUFFIX)-reva-eco1
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb-eco1 $(ECO1_SIGNOFF_ARGS) --release -j $(THREADS) \
+		--out $(SIGNOFF_OUT)/release$(GRADE_SUFFIX)-revb-eco1
 
 # DRC with the kit's extra rules, once on each released layout of the grade
 drc-extra:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D decks=extra --only drc -j $(THREADS) --out $(SIGNOFF_OUT)/drc-extra$(GRADE_SUFFIX)-reva
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -D decks=extra --only drc -j $(THREADS) --out $(SIGNOFF_OUT)/drc-extra$(GRADE_SUFFIX)-revb
+
+drc-extra-eco1: eco1-source
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=reva-eco1 $(ECO1_SIGNOFF_ARGS) -D decks=extra --only drc -j $(THREADS) \
+		--out $(SIGNOFF_OUT)/drc-extra$(GRADE_SUFFIX)-reva-eco1
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb-eco1 $(ECO1_SIGNOFF_ARGS) -D decks=extra --only drc -j $(THREADS) \
+		--out $(SIGNOFF_OUT)/drc-extra$(GRADE_SUFFIX)-revb-eco1

@@ -40,21 +40,22 @@ check-lef-notch: $(addprefix check-lef-notch-,$(VIEW_REVISIONS))
 check-views-constraints: $(addprefix check-views-constraints-,$(VIEW_REVISIONS))
 
 # Run one layout session at a time, each at THREADS threads
-.NOTPARALLEL: views views-reva views-revb
+.NOTPARALLEL: views views-reva views-revb views-reva-eco1 views-revb-eco1
 
 # Rules of one revision
 # $(1) is the revision, $(2) its build folder of views, $(3) the folder that
-# holds its routed database and final files.
+# holds its routed database and final files, $(4) the base revision whose
+# constraints and pin order it has, and $(5) its committed folder.
 define views_rules
-$(1)_constraints := $$(VIEWS_FUNC_SDC_$(1)) $$(VIEWS_SDC_BODY) $$(VIEWS_SHIFT_SDC) $$(VIEWS_GRADES)
-VIEWS_MODE_SDC_$(1)_func := $$(VIEWS_FUNC_SDC_$(1))
+$(1)_constraints := $$(VIEWS_FUNC_SDC_$(4)) $$(VIEWS_SDC_BODY) $$(VIEWS_SHIFT_SDC) $$(VIEWS_GRADES)
+VIEWS_MODE_SDC_$(1)_func := $$(VIEWS_FUNC_SDC_$(4))
 VIEWS_MODE_SDC_$(1)_shift := $$(VIEWS_SHIFT_SDC)
 $(1)_mode_sdcs := $$(foreach mode,$$(VIEWS_MODES),$$(mode):$$(VIEWS_MODE_SDC_$(1)_$$(mode)))
 $(1)_arrivals := $$(foreach mode,$$(VIEWS_MODES),$$(foreach corner,$$(VIEW_CORNERS),$(2)/arrival/$$(mode)_$$(corner).txt))
-$(1)_block_sdcs := $$(foreach mode,$$(VIEWS_MODES),$(2)/constraints/$$(DESIGN)_$(1)_$$(mode)_block.sdc)
+$(1)_block_sdcs := $$(foreach mode,$$(VIEWS_MODES),$(2)/constraints/$$(DESIGN)_$(4)_$$(mode)_block.sdc)
 $(1)_check_sdcs = $$(or $$(BLOCK_SDC_DIR),$(2)/constraints)
 $(1)_check_dir = $$(or $$(CHECK_DIR),$(2)/constraints_check)
-$(1)_pins := $$(FLOW_DIR)/$$(DESIGN)_$(1).pins
+$(1)_pins := $$(FLOW_DIR)/$$(DESIGN)_$(4).pins
 $(1)_sources := $(3)/5_route.odb $(addprefix $(3)/final/$$(DESIGN).,def v gds)
 $(1)_large := $(addprefix $(2)/$$(DESIGN).,gds def v) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef)
 $(1)_libs := $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).lib)
@@ -63,11 +64,11 @@ $(1)_small := $(2)/$$(DESIGN).lef $$($(1)_libs) $$($(1)_block_sdcs) $(2)/$$(notd
 .PHONY: views-$(1) check-lef-notch-$(1) check-lef-notch-fault-$(1)
 .PHONY: check-views-constraints-$(1) check-views-constraints-fault-$(1)
 views-$(1): $$($(1)_small)
-	rm -rf views/$(1)$$(GRADE_SUFFIX)
-	@mkdir -p views/$(1)$$(GRADE_SUFFIX)/constraints
-	cp $(2)/$$(DESIGN).lef $$($(1)_libs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256 views/$(1)$$(GRADE_SUFFIX)/
-	cp $$($(1)_block_sdcs) views/$(1)$$(GRADE_SUFFIX)/constraints/
-	@echo "views-$(1): small views copied to views/$(1)$$(GRADE_SUFFIX), large views in $(2)"
+	rm -rf $(5)
+	@mkdir -p $(5)/constraints
+	cp $(2)/$$(DESIGN).lef $$($(1)_libs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256 $(5)/
+	cp $$($(1)_block_sdcs) $(5)/constraints/
+	@echo "views-$(1): small views copied to $(5), large views in $(2)"
 
 # Digest of the inputs, rewritten only when their content changes
 $(2)/inputs.md5: FORCE
@@ -87,7 +88,7 @@ $$($(1)_libs) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef
 	@for corner in $$(VIEW_CORNERS); do \
 		echo "views-$(1): timing views at $$$$corner, $$(THREADS) threads"; \
 		VIEWS_REV=$(1) VIEWS_CORNER=$$$$corner VIEWS_DB=$(3)/5_route.odb VIEWS_DIR=$(2) \
-		VIEWS_RCX_RULES=$$(VIEWS_RCX_RULES) VIEWS_BLOCK_SDC=$$(VIEWS_FUNC_SDC_$(1)) \
+		VIEWS_RCX_RULES=$$(VIEWS_RCX_RULES) VIEWS_BLOCK_SDC=$$(VIEWS_FUNC_SDC_$(4)) \
 			$$(PNR_RUN) $$(FLOW_DIR)/views.tcl > $(2)/views_$$$$corner.log 2>&1 \
 			|| { tail -20 $(2)/views_$$$$corner.log; exit 1; }; \
 		grep "^views:" $(2)/views_$$$$corner.log; \
@@ -111,7 +112,7 @@ $(2)/$$(DESIGN).lef: $(2)/inputs.md5
 	$$(NOTCH_CHECK) $$@
 
 # Block constraints of each mode, with the default corner first
-$(2)/constraints/$$(DESIGN)_$(1)_%_block.sdc: $$($(1)_arrivals) scripts/block_sdc.py
+$(2)/constraints/$$(DESIGN)_$(4)_%_block.sdc: $$($(1)_arrivals) scripts/block_sdc.py
 	python3 scripts/block_sdc.py --sdc $$(VIEWS_MODE_SDC_$(1)_$$*) --grades $$(VIEWS_GRADES) --grade $$(GRADE) \
 		--helper $$(SIGNOFF_SDC_DIR)/sdc.tcl \
 		$$(foreach corner,$$(VIEW_CORNERS),--arrival $$(corner)=$(2)/arrival/$$*_$$(corner).txt) \
@@ -129,13 +130,13 @@ $(2)/MANIFEST.sha256: $$($(1)_large)
 
 # Notch check of the committed abstract (NOTCH_LEF checks another)
 check-lef-notch-$(1):
-	$$(NOTCH_CHECK) $$(or $$(NOTCH_LEF),views/$(1)$$(GRADE_SUFFIX)/$$(DESIGN).lef)
+	$$(NOTCH_CHECK) $$(or $$(NOTCH_LEF),$(5)/$$(DESIGN).lef)
 
 # The check must fail on a copy of the abstract with an obstruction planted in the notch
 check-lef-notch-fault-$(1):
 	@mkdir -p $(2)/faults
 	sed '/^  OBS/,/^  END/ s/^\(    LAYER Metal3 ;\)$$$$/\1\n      RECT  1500 900 1600 1000 ;/' \
-		views/$(1)$$(GRADE_SUFFIX)/$$(DESIGN).lef > $(2)/faults/notch_obstruction.lef
+		$(5)/$$(DESIGN).lef > $(2)/faults/notch_obstruction.lef
 	@if $$(NOTCH_CHECK) $(2)/faults/notch_obstruction.lef > $(2)/faults/notch_obstruction.log; then \
 		cat $(2)/faults/notch_obstruction.log; echo "check-lef-notch-fault-$(1): the check passed a planted obstruction"; exit 1; fi
 	@cat $(2)/faults/notch_obstruction.log
@@ -168,7 +169,7 @@ check-views-constraints-$(1):
 			for set in project block; do \
 				sdc=$$$${pair#*:}; choose=; \
 				if [ $$$$set = block ]; then \
-					sdc=$$($(1)_check_sdcs)/$$(DESIGN)_$(1)_$$$${mode}_block.sdc; \
+					sdc=$$($(1)_check_sdcs)/$$(DESIGN)_$(4)_$$$${mode}_block.sdc; \
 					if [ $$$$corner != $$(VIEWS_DEFAULT_CORNER) ]; then choose=$$$$corner; fi; \
 				fi; \
 				table=$$($(1)_check_dir)/$$$${mode}_$$$${corner}_$$$$set.txt; \
@@ -190,7 +191,7 @@ check-views-constraints-fault-$(1):
 	@rm -rf $(2)/faults/constraints
 	@mkdir -p $(2)/faults/constraints
 	cp $$($(1)_block_sdcs) $(2)/faults/constraints/
-	python3 tests/faults/shift_arrival_figure.py $(2)/faults/constraints/$$(DESIGN)_$(1)_func_block.sdc \
+	python3 tests/faults/shift_arrival_figure.py $(2)/faults/constraints/$$(DESIGN)_$(4)_func_block.sdc \
 		--clock px_clk --corner $$(VIEWS_DEFAULT_CORNER) --figure late --shift 0.05
 	@if $$(MAKE) --no-print-directory check-views-constraints-$(1) BLOCK_SDC_DIR=$(2)/faults/constraints \
 			CHECK_DIR=$(2)/faults/constraints_check > $(2)/faults/wrong_arrival.log 2>&1; then \
@@ -202,4 +203,9 @@ check-views-constraints-fault-$(1):
 	@echo "check-views-constraints-fault-$(1): the check failed on the wrong arrival figure, as it must"
 endef
 
-$(foreach revision,reva revb,$(eval $(call views_rules,$(revision),$(VIEWS_DIR)/$(revision)$(GRADE_SUFFIX),$(or $(VIEWS_SOURCE),$(VIEWS_SOURCE_$(revision))))))
+$(foreach revision,reva revb,$(eval $(call views_rules,$(revision),$(VIEWS_DIR)/$(revision)$(GRADE_SUFFIX),$(or $(VIEWS_SOURCE),$(VIEWS_SOURCE_$(revision))),$(revision),views/$(revision)$(GRADE_SUFFIX))))
+
+# Views of the metal change eco1 on each revision
+VIEWS_NAME_reva-eco1 := revision A with eco1
+VIEWS_NAME_revb-eco1 := revision B with eco1
+$(foreach revision,reva revb,$(eval $(call views_rules,$(revision)-eco1,$(VIEWS_DIR)/$(revision)$(GRADE_SUFFIX)-eco1,$(ECO1_DIR_$(revision)),$(revision),views/$(revision)$(GRADE_SUFFIX)-eco1)))

@@ -1,7 +1,7 @@
 include = ["signoff/mangerite-$variant.toml", "signoff/mangerite-160.limits.toml", "signoff/mangerite-common.toml",
     "signoff/decks-$decks.toml", "signoff/faults.toml"]
 name = "mangerite-160-$variant"
-design = "design-160.json"
+design = "$design_file"
 
 # Grade 160, the 160 MHz grade of release 1.2
 # The same RTL, outline, pins, macros and test modes as grade 140, built by
@@ -20,3 +20,13 @@ reva_views = "views/reva-160"
 revb_views = "views/revb-160"
 reva_views_built = "build/views/reva-160"
 revb_views_built = "build/views/revb-160"
+# The metal change eco1 (-D variant=reva-eco1 or revb-eco1) is judged on
+# its patched copy, whose design description the eco1 runs name with
+# -D design_file; the base runs keep the grade's own.
+design_file = "design-160.json"
+eco1_build = "build/mangerite-160-eco1"
+revb_eco1_build = "build/mangerite-160-revb-eco1"
+reva_eco1_views = "views/reva-160-eco1"
+revb_eco1_views = "views/revb-160-eco1"
+reva_eco1_views_built = "build/views/reva-160-eco1"
+revb_eco1_views_built = "build/views/revb-160-eco1"
