@@ -69,6 +69,7 @@ include flow/eco1.mk
 include flow/views.mk
 include flow/checks.mk
 include flow/paths.mk
+include flow/eco1_measure.mk
 include flow/pictures.mk
 include flow/slew.mk
 

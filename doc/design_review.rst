@@ -386,3 +386,67 @@ release 1.1, fixed in both grades.
      - The slew-table script and the synthesis script named install folders.
      - Both take them from the Makefile's variables.
      - ``make slew-tables`` and the synthesis stage of every build
+
+Release 1.3
+-----------
+
+The cases E1 to E3 come from the design review of the architecture plan,
+section Release 1.3 plan, which worked the metal change ``eco1`` through the
+plan, the released RTL, the locked testbench, the sign-off configurations and
+the release 1.2 records. The cases G1 and G2 are findings of the review of
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - A testbench patch that only adds still compares INFO with 0x011 in
+       every run and reads the locked cases, whose expected inks hold 127
+       level-1 inks in set A and 8 in set B, so every run fails on correct
+       ``eco1`` hardware, and a run on the base netlist fails at the INFO
+       read alone.
+     - The bench patch expects 0x111 in the three INFO compares and reads
+       the cases that the patched model writes into the copy. A run on the
+       base netlist is judged by its ink compare errors, which must equal the
+       patched model's count of level-1 inks.
+     - the ``eco1`` bench runs on the patched RTL and on the four ``eco1``
+       netlists (sign-off bench and gatesim of the four ``eco1`` runs);
+       ``make check-eco1-base-bench`` on the base routed netlist of each
+       grade
+   * - E2
+     - medium
+     - The configurations set ``design`` to a fixed file, and an included
+       variant file that sets it again is refused, so every ``eco1`` run
+       stops at reading its configuration.
+     - ``design`` is the variable ``design_file`` of both grades'
+       configurations, with the grade's own description as its default, and
+       the ``eco1`` runs set it with ``-D``.
+     - the four ``eco1`` runs, and the base runs unchanged
+   * - E3
+     - medium
+     - The planted faults that patch ``rtl/lut3d_unit.sv`` would never reach
+       the bench if the ``eco1`` description named a copy of the whole RTL,
+       so the release runs would fail.
+     - Only the patched files are copied, and the ``eco1`` descriptions name
+       every other file at its own path.
+     - the faults ``lut3d_skip_used_bank`` and ``lut3d_skip_tie_rule`` in the
+       four ``eco1`` release runs
+   * - G1
+     - low
+     - Two records held tables that do not parse (text in a column margin),
+       and grade 160's class table had cells outside their columns.
+     - The tables are mended, and every document is parsed once with
+       docutils.
+     - ``make test-docs`` in CI (``scripts/check_docs.py``)
+   * - G2
+     - low
+     - The Makefile named the equivalence tool in build folder paths.
+     - The folders are named by their step (``equivalence/final``).
+     - ``make check-equivalence`` of each revision and grade
