@@ -543,6 +543,12 @@ dict for {master total} $spare_total {
   puts "eco1: $master: [dict get $spare_used $master] of $total in use after the change"
 }
 puts $fh ""
+puts $fh [format "%-6s %s" group "spares taken"]
+foreach group [lsort -unique -integer [lmap row $taken { lindex $row 2 }]] {
+  set kinds [lmap row [lsearch -all -inline -index 2 $taken $group] { regsub {^sg13g2_} [lindex $row 1] "" }]
+  puts $fh [format "%-6s %s" $group [join [lsort $kinds] {, }]]
+}
+puts $fh ""
 puts $fh [format "%-28s %10s" net routed_um]
 set longest {"" 0}
 foreach net $touched {
