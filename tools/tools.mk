@@ -133,3 +133,29 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan_flush_tb.sv
 # Tool-neutral name of the equivalence check
 .PHONY: equivalence
 equivalence: eqcheck
+
+# Patched eco1 bench on a base netlist
+# Every run must end in BENCH FAIL with one ink compare error for each level-1
+# ink that the patched model counts, and no error but INFO besides. NETLIST on
+# the command line names another netlist or the RTL's files (a netlist on which
+# the bench passes shows a failure).
+ECO1_BENCH_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(OUT)/final/$(DESIGN).v)
+ECO1_BENCH_CHECKED := workload stalls level1
+ECO1_BENCH_DIR ?= $(SIM_DIR)/eco1-base-bench
+.PHONY: check-eco1-base-bench
+check-eco1-base-bench: eco1-source
+	@for file in $(ECO1_BENCH_NETLIST); do test -f $$file || { echo "check-eco1-base-bench: no file $$file"; exit 1; }; done
+	@mkdir -p $(ECO1_BENCH_DIR)
+	@echo "check-eco1-base-bench: patched bench of $(ECO1_SOURCE) on $(ECO1_BENCH_NETLIST)"
+	@for run in $(ECO1_BENCH_CHECKED); do \
+		echo "check-eco1-base-bench: run $$run, log $(ECO1_BENCH_DIR)/$$run.log"; \
+		/usr/bin/time -f "%e" -o $(ECO1_BENCH_DIR)/$$run.seconds \
+		$(SIM) sim --top mangerite_tb --timescale 1ns/1ps --seed $(SIM_SEED) --threads 1 -nospecify +define+FUNCTIONAL \
+			$(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODELS) $(ECO1_BENCH_NETLIST) \
+			+incdir+$(ECO1_SOURCE)/tb +incdir+tb $(ECO1_SOURCE)/tb/mangerite_tb.sv +test=$$run \
+			> $(ECO1_BENCH_DIR)/$$run.log 2>&1 || { tail -20 $(ECO1_BENCH_DIR)/$$run.log; exit 1; }; \
+		grep -m 1 "bench of metal revision" $(ECO1_BENCH_DIR)/$$run.log \
+			|| { echo "check-eco1-base-bench: $$run did not run the patched bench"; exit 1; }; \
+	done
+	python3 scripts/bench_counts.py --counts $(ECO1_SOURCE)/tests/cases/level1_counts.txt \
+		$(foreach run,$(ECO1_BENCH_CHECKED),--run $(run)=$(ECO1_BENCH_DIR)/$(run).log)
