@@ -368,8 +368,6 @@ dict for {ink target} $targets {
   lassign $target rounded product xor_name
   lappend demands [list "$ink last" sg13g2_mux2_2 [driver_place $rounded] "ink $ink bit 0"]
 }
-set ending_ok [output_net [must_inst $block {u_loader.ending_ok$_DFF_PN0_}] Q]
-set read_bit [output_net [must_inst $block {u_loader.read_data[8]$_DFFE_PP_}] Q]
 set place [centroid [list [driver_place $ending_ok] [driver_place $read_bit] [driver_place $info_net] [$port_buffer getLocation]]]
 lappend demands [list "hrdata" sg13g2_mux2_2 $place "hrdata 8"]
 set gates [take_spares $demands]
