@@ -58,3 +58,28 @@ built = "$reva_eco1_views_built/MANIFEST.sha256"
 start = "$build/final/mangerite.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# The patched bench must not pass on a netlist with the change
+# The copy's base routed netlist is replaced by the synthesis of the patched
+# RTL, on which the bench passes, so the base-netlist check must fail.
+[[fault]]
+name = "eco1_bench_passes_on_base"
+build = "cp $eco1_build/synth/mangerite.v $build/final/mangerite.v"
+command = "make check-eco1-base-bench GRADE=$grade"
+says = "expected BENCH FAIL"
+needs = ["$build/final/mangerite.v", "$eco1_build/synth/mangerite.v"]
+release = true
+
+# The equivalence proof must fail against an RTL without the change
+# The copy's patched ink limit is put back to the base one. The proof's
+# hints of over 1 MB are named, since the fault's copy of the build leaves
+# out large files that no check reads, and the proof is slow without them.
+[[fault]]
+name = "eco1_equivalence_base_ink_limit"
+build = "cp rtl/ink_limit.sv build/eco1/rtl/ink_limit.sv"
+command = "make check-equivalence-reva-eco1 GRADE=$grade THREADS=2 -o $eco1_build/synth/mangerite.v -o $eco1_build/5_route.odb -o $eco1_build/final/mangerite.v"
+says = "Found difference"
+needs = ["$eco1_build/final/mangerite.v", "$eco1_build/synth/mangerite.v",
+    "$eco1_build/synth/hints/adders.v", "$eco1_build/synth/hints/cells.v",
+    "$eco1_build/synth/hints/mapped.v", "$eco1_build/synth/hints/sized.v"]
+release = true
