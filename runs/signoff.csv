@@ -17,6 +17,24 @@ mangerite-160-reva,synth_cells,27281
 mangerite-160-reva,throughput_mpixel_s,160
 mangerite-160-reva,timed_endpoints,13636
 mangerite-160-reva,wire_length_um,2.13187e+06
+mangerite-160-reva-eco1,bench_latency_cycles,17
+mangerite-160-reva-eco1,bench_pixels_per_cycle,1
+mangerite-160-reva-eco1,bench_stream_end_ns,350534
+mangerite-160-reva-eco1,bench_stream_start_ns,288347
+mangerite-160-reva-eco1,cell_area_um2,475520
+mangerite-160-reva-eco1,core_area_um2,2.93621e+06
+mangerite-160-reva-eco1,die_area_um2,3.01414e+06
+mangerite-160-reva-eco1,excepted_endpoints,350
+mangerite-160-reva-eco1,exceptions,14
+mangerite-160-reva-eco1,hold_slack_ns,0.088125
+mangerite-160-reva-eco1,max_delays_ns,32.25
+mangerite-160-reva-eco1,period_ns,6.25
+mangerite-160-reva-eco1,power_mw,102.694
+mangerite-160-reva-eco1,setup_slack_ns,0.120283
+mangerite-160-reva-eco1,synth_cells,26901
+mangerite-160-reva-eco1,throughput_mpixel_s,160
+mangerite-160-reva-eco1,timed_endpoints,13636
+mangerite-160-reva-eco1,wire_length_um,2.15765e+06
 mangerite-160-revb,bench_latency_cycles,17
 mangerite-160-revb,bench_pixels_per_cycle,1
 mangerite-160-revb,bench_stream_end_ns,350534
@@ -35,6 +53,24 @@ mangerite-160-revb,synth_cells,27281
 mangerite-160-revb,throughput_mpixel_s,160
 mangerite-160-revb,timed_endpoints,13636
 mangerite-160-revb,wire_length_um,2.14224e+06
+mangerite-160-revb-eco1,bench_latency_cycles,17
+mangerite-160-revb-eco1,bench_pixels_per_cycle,1
+mangerite-160-revb-eco1,bench_stream_end_ns,350534
+mangerite-160-revb-eco1,bench_stream_start_ns,288347
+mangerite-160-revb-eco1,cell_area_um2,475520
+mangerite-160-revb-eco1,core_area_um2,2.93621e+06
+mangerite-160-revb-eco1,die_area_um2,3.01414e+06
+mangerite-160-revb-eco1,excepted_endpoints,350
+mangerite-160-revb-eco1,exceptions,14
+mangerite-160-revb-eco1,hold_slack_ns,0.087998
+mangerite-160-revb-eco1,max_delays_ns,32.25
+mangerite-160-revb-eco1,period_ns,6.25
+mangerite-160-revb-eco1,power_mw,102.803
+mangerite-160-revb-eco1,setup_slack_ns,0.120302
+mangerite-160-revb-eco1,synth_cells,26901
+mangerite-160-revb-eco1,throughput_mpixel_s,160
+mangerite-160-revb-eco1,timed_endpoints,13636
+mangerite-160-revb-eco1,wire_length_um,2.16808e+06
 mangerite-reva,bench_latency_cycles,17
 mangerite-reva,bench_pixels_per_cycle,1
 mangerite-reva,bench_stream_end_ns,395181
@@ -53,6 +89,24 @@ mangerite-reva,synth_cells,26340
 mangerite-reva,throughput_mpixel_s,140.056
 mangerite-reva,timed_endpoints,13636
 mangerite-reva,wire_length_um,2.08664e+06
+mangerite-reva-eco1,bench_latency_cycles,17
+mangerite-reva-eco1,bench_pixels_per_cycle,1
+mangerite-reva-eco1,bench_stream_end_ns,395181
+mangerite-reva-eco1,bench_stream_start_ns,324138
+mangerite-reva-eco1,cell_area_um2,468150
+mangerite-reva-eco1,core_area_um2,2.93621e+06
+mangerite-reva-eco1,die_area_um2,3.01414e+06
+mangerite-reva-eco1,excepted_endpoints,350
+mangerite-reva-eco1,exceptions,14
+mangerite-reva-eco1,hold_slack_ns,0.082816
+mangerite-reva-eco1,max_delays_ns,34.14
+mangerite-reva-eco1,period_ns,7.14
+mangerite-reva-eco1,power_mw,89.4035
+mangerite-reva-eco1,setup_slack_ns,0.562602
+mangerite-reva-eco1,synth_cells,26456
+mangerite-reva-eco1,throughput_mpixel_s,140.056
+mangerite-reva-eco1,timed_endpoints,13636
+mangerite-reva-eco1,wire_length_um,2.1085e+06
 mangerite-revb,bench_latency_cycles,17
 mangerite-revb,bench_pixels_per_cycle,1
 mangerite-revb,bench_stream_end_ns,395181
@@ -71,3 +125,21 @@ mangerite-revb,synth_cells,26340
 mangerite-revb,throughput_mpixel_s,140.056
 mangerite-revb,timed_endpoints,13636
 mangerite-revb,wire_length_um,2.09578e+06
+mangerite-revb-eco1,bench_latency_cycles,17
+mangerite-revb-eco1,bench_pixels_per_cycle,1
+mangerite-revb-eco1,bench_stream_end_ns,395181
+mangerite-revb-eco1,bench_stream_start_ns,324138
+mangerite-revb-eco1,cell_area_um2,468150
+mangerite-revb-eco1,core_area_um2,2.93621e+06
+mangerite-revb-eco1,die_area_um2,3.01414e+06
+mangerite-revb-eco1,excepted_endpoints,350
+mangerite-revb-eco1,exceptions,14
+mangerite-revb-eco1,hold_slack_ns,0.082833
+mangerite-revb-eco1,max_delays_ns,34.14
+mangerite-revb-eco1,period_ns,7.14
+mangerite-revb-eco1,power_mw,89.49
+mangerite-revb-eco1,setup_slack_ns,0.558068
+mangerite-revb-eco1,synth_cells,26456
+mangerite-revb-eco1,throughput_mpixel_s,140.056
+mangerite-revb-eco1,timed_endpoints,13636
+mangerite-revb-eco1,wire_length_um,2.11764e+06
