@@ -4,8 +4,9 @@ Mangerite-CME hand-off notes
 Mangerite-CME comes to you as one flat hardened block, ``mangerite``, in IHP
 SG13G2. Its outline is an L of 2,196.00 x 1,372.56 um, whose northeast notch
 of 1,098.24 x 823.62 um is left free for the halftoner's line buffer, with
-the inner corner at (1,097.76, 548.94). These notes are of release 1.2,
-which comes in two speed grades of the same RTL, pins, outline and macros:
+the inner corner at (1,097.76, 548.94). These notes are of release 1.3,
+which ships the metal change ``eco1`` (see Metal revision) on the base layers
+of release 1.2. Release 1.2 comes in two speed grades of the same RTL, pins, outline and macros:
 grade 140 with ``px_clk`` at 7.14 ns (140 MHz) and grade 160 with ``px_clk``
 at 6.25 ns (160 MHz). The latency is 16 ``px_clk`` cycles from the input
 register to the output register in both grades (17 from transfer to
@@ -19,11 +20,44 @@ ended in SIGNOFF PASS on the layouts of commit 392bb78
 of grade 140 is of the revision A layout that ``mangerite-reva`` signed off,
 and a figure of grade 160 of the one that ``mangerite-160-reva`` signed off.
 
+Metal revision
+--------------
+
+Release 1.3 ships every product on its ``eco1`` database. The base layers
+(every cell and its place, the clock tree, the SRAMs, the power grid, the
+pins and the outline) are those of release 1.2, and only metal and via
+layers differ:
+
+=============== ========== ====================== ================================ ===========================
+Product         Revision   Base database (1.2)    Shipped database (1.3)           Views
+=============== ========== ====================== ================================ ===========================
+grade 140       A          ``mangerite-reva``     ``mangerite-reva-eco1``          ``views/reva-eco1/``
+grade 140       B          ``mangerite-revb``     ``mangerite-revb-eco1``          ``views/revb-eco1/``
+grade 160       A          ``mangerite-160-reva`` ``mangerite-160-reva-eco1``      ``views/reva-160-eco1/``
+grade 160       B          ``mangerite-160-revb`` ``mangerite-160-revb-eco1``      ``views/revb-160-eco1/``
+=============== ========== ====================== ================================ ===========================
+
+The change does two things. An ink whose rounded level is 1 is sent as 0,
+each of the six inks on its own, and every other level is sent as before.
+INFO bits 15:8 read the metal revision, REVISION, which is 0 on the base
+layers and 1 after ``eco1``. Software should read INFO (0x0008) once after
+``hresetn`` and take REVISION from bits 15:8: at 17 curve nodes INFO reads
+0x0000_0011 on a release 1.2 part and 0x0000_0111 on a release 1.3 part.
+Latency, handshake, marks, scan, resets, the pins and both pin orders are
+unchanged, so the pin-order files and the halftoner's delay setting carry
+over as they are. The block's ports keep their timing budgets, and the port
+timing of each ``eco1`` database is given below with that of the base.
+The ``eco1`` databases are built by ``make eco1`` (``GRADE=160`` for grade
+160) from the routed base databases, and their views by ``make
+views-reva-eco1`` and ``views-revb-eco1`` (``runs/eco1.rst``).
+
 Views
 -----
 
 The small views of each revision are committed in ``views/<revision>/`` for
-grade 140 and ``views/<revision>-160/`` for grade 160. The large ones stay in
+grade 140 and ``views/<revision>-160/`` for grade 160, and those of its
+``eco1`` database in ``views/<revision>-eco1/`` and
+``views/<revision>-160-eco1/``. The large ones stay in
 ``build/views/<revision>/`` (or ``-160``), and the committed
 ``MANIFEST.sha256`` holds their SHA-256 sums. Check a copy with ``sha256sum -c
 MANIFEST.sha256`` in that folder.
@@ -297,6 +331,27 @@ AHB inputs            in   5.000      3.323 (``hready``)     0.128 (``hresetn``)
 AHB outputs           out  5.000      2.693 (``hreadyout``)  0.199 (``hrdata[10]``)
 ===================== ==== ========== ====================== ==================
 
+The ``eco1`` databases keep the budgets of their revision. Their worst
+setup and hold slack by group, in ns (``make port-timing-reva-eco1`` and
+``port-timing-revb-eco1``, with ``GRADE=160`` for grade 160), differ from
+the base's above by at most 0.04 ns, except ``hrdata[8]``, which now
+carries INFO bit 8 through a spare mux and is the worst AHB output:
+
+================= ============= ============= ============= =============
+Port group        140 eco1, A   140 eco1, B   160 eco1, A   160 eco1, B
+================= ============= ============= ============= =============
+``px_in_valid``   1.898 / 0.288 1.184 / 0.288 1.455 / 0.283 0.830 / 0.283
+``px_in_data``    3.054 / 0.134 2.340 / 0.134 2.823 / 0.144 2.198 / 0.144
+``px_in_mark``    2.271 / 0.157 1.557 / 0.157 1.672 / 0.158 1.047 / 0.158
+``ink_out_ready`` 2.281 / 0.259 1.450 / 0.299 1.514 / 0.438 0.776 / 0.476
+``px_in_ready``   3.263 / 0.243 2.549 / 0.243 2.828 / 0.218 2.203 / 0.218
+``ink_out_valid`` 3.185 / 0.259 2.300 / 0.313 2.705 / 0.249 1.924 / 0.299
+``ink_out_data``  3.207 / 0.176 2.392 / 0.235 2.633 / 0.171 1.934 / 0.219
+``ink_out_mark``  3.266 / 0.213 2.443 / 0.267 2.672 / 0.242 1.908 / 0.280
+AHB inputs        2.824 / 0.143 2.824 / 0.143 3.323 / 0.128 3.323 / 0.128
+AHB outputs       2.383 / 0.198 2.383 / 0.198 2.586 / 0.199 2.585 / 0.199
+================= ============= ============= ============= =============
+
 Each revision A layout was also timed with the revision B budget, and kept
 at least 1.200 ns (grade 140) and 0.830 ns (grade 160) on every pixel port, so
 each keeps 10% of its period spare at its own budget. The check's figures
@@ -505,6 +560,12 @@ revision B ECO of release 1.0 worked this way: it hooked the spare buffer
 ``spare_24_buf_4_0`` into ``ink_out_data[17]`` (``runs/revb-eco.rst``). In
 releases 1.1 and 1.2 the moved ports meet their limits unbuffered in both
 grades, and no spare is used.
+
+The metal change ``eco1`` of release 1.3 takes 49 spare gates in each
+database, from 19 groups: 18 NOR2, 12 NAND2, 13 MUX2 and 6 inverters, which
+leaves at least 24 of each two-input kind and 78 inverters free, and every
+buffer and flop. The spares taken, by gate and by group, are listed in
+``build/<folder>/reports/eco1_spares.rpt`` of each ``eco1`` build.
 
 What was not checked
 --------------------

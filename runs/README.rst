@@ -142,10 +142,21 @@ run and is written by ``signoff run --record``.
      - 0
      - 468,150
      - 31,277
+   * - `eco1 <eco1.rst>`_ (metal change on the four release 1.2
+       databases, 2c1c36f)
+     - all four, SIGNOFF PASS in the whole runs
+     - +0.563 (140 A), +0.558 (140 B), +0.120 (160 A and B)
+     - 0
+     - +0.083 (140), +0.088 (160)
+     - \-
+     - 0
+     - 468,150 (140), 475,520 (160)
+     - 31,277 (140), 32,245 (160)
 
 Other records: `router-markers <router-markers.rst>`_ (the router's markers at
 the ink-out pins), `power-window <power-window.rst>`_ (power over the
 streaming window), `worst-paths-reva <worst-paths-reva.rst>`_ and
 `worst-paths-reva-160 <worst-paths-reva-160.rst>`_ (the ten worst paths of
 each mode of either grade, generated) and `drc-extra <drc-extra.rst>`_ (the
-kit's extra rule decks on every released layout).
+kit's extra rule decks on every released base layout; those of the ``eco1``
+layouts are in `eco1 <eco1.rst>`_).
