@@ -181,6 +181,14 @@ again. The rtl check left 429 of 11,263 compare points, in the curve
 products, to 20,000 random cycles, as it does on the base runs, and the
 mutants check kept the three loader survivors of the base.
 
+A first pair of whole runs ran the two faults of the ``eco1`` own checks in
+every run, before they were marked for ``--release``. Sign-off's copy of
+the build for a fault leaves out files over 1 MB that no check reads, so
+the equivalence proof in the fault's clean run had only part of its hints
+and was still searching after 18 minutes, when the runs were stopped. The
+faults now name the proof's large hints and run in the release runs only;
+the whole runs above are the second pair.
+
 Function and equivalence
 ------------------------
 
@@ -262,6 +270,22 @@ Database      GDS (SHA-256)              Output                      Result
 
 The runs took about 35 minutes each because two ran side by side with the
 sign-off runs.
+
+Clean clone
+-----------
+
+A clean clone of commit 2c1c36f ran ``make -j 2 signoff THREADS=6`` in 61
+minutes. It rebuilt the four base layouts byte for byte and the four
+``eco1`` layouts with the digests that the extra-rule DRC read (DEF
+``0d1ff4af...``, ``c42f46c3...``, ``94353506...`` and ``ee2b41e4...`` for
+140 A, 140 B, 160 A and 160 B). All eight whole runs ended in SIGNOFF PASS,
+the four ``eco1`` runs with 32 checks each (the record within its bounds),
+and all 92 own checks passed. Its ``make -j 2 release THREADS=6`` then
+took 70 minutes, and the eight release runs ended in SIGNOFF PASS. The
+``eco1`` runs had 33 checks each, with faults 11 of 11 on revision A (the
+nine of the base and the two of ``eco1``, both caught) and 9 of 9 on
+revision B, in both grades. The planted faults that patch
+``rtl/lut3d_unit.sv`` reached the ``eco1`` bench and were caught.
 
 Not checked
 -----------
