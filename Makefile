@@ -70,6 +70,8 @@ include flow/views.mk
 include flow/checks.mk
 include flow/paths.mk
 include flow/eco1_measure.mk
+include flow/rect.mk
+include flow/rect_checks.mk
 include flow/pictures.mk
 include flow/slew.mk
 

@@ -8,21 +8,27 @@ LAYOUT_LEFS := $(addprefix $(PLATFORM_LEF)/,sg13g2_tech.lef sg13g2_stdcell.lef \
 LAYOUT_SDC := constraints/$(DESIGN)_func.sdc
 LAYOUT_CONSTRAINTS := $(wildcard constraints/$(DESIGN)_func*.sdc constraints/$(DESIGN)_func*.tcl constraints/$(DESIGN)_revb*.sdc) \
 	constraints/$(DESIGN)_grades.tcl
+# A derivative names its own pin order, floorplan script and settings file,
+# which the layout scripts read over the L's settings.
+LAYOUT_PINS ?= $(FLOW_DIR)/$(DESIGN)_reva.pins
+FLOORPLAN_SCRIPT ?= $(FLOW_DIR)/floorplan.tcl
+LAYOUT_SETTINGS ?=
 LAYOUT_ENV := OUT_DIR=$(OUT) NETLIST=$(NETLIST_SYNTH) SDC=$(LAYOUT_SDC) \
-	REVB_SDC=constraints/$(DESIGN)_revb_func.sdc PIN_FILE=$(FLOW_DIR)/$(DESIGN)_reva.pins
+	REVB_SDC=constraints/$(DESIGN)_revb_func.sdc PIN_FILE=$(LAYOUT_PINS) \
+	$(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS))
 PICTURE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 FLOORPLAN_INPUTS := $(NETLIST_SYNTH) $(LAYOUT_CONSTRAINTS) tools/tools.mk \
-	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/$(DESIGN)_reva.pins \
-	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/ties.tcl $(wildcard tools/hooks/floorplan.tcl)
-PLACE_INPUTS := $(OUT)/2_floorplan.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
+	$(FLOW_DIR)/setup.tcl $(FLOORPLAN_SCRIPT) $(FLOW_DIR)/pins.tcl $(LAYOUT_PINS) \
+	$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/ties.tcl $(wildcard tools/hooks/floorplan.tcl) $(LAYOUT_SETTINGS)
+PLACE_INPUTS := $(OUT)/2_floorplan.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk $(LAYOUT_SETTINGS) \
 	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/cell_ties.tcl \
 	$(wildcard tools/hooks/place.tcl)
 
-CTS_INPUTS := $(OUT)/3_place.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
+CTS_INPUTS := $(OUT)/3_place.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk $(LAYOUT_SETTINGS) \
 	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/clock.tcl $(FLOW_DIR)/sram_inputs.tcl $(wildcard tools/hooks/cts.tcl)
-ROUTE_INPUTS := $(OUT)/4_cts.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
-	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/markers.tcl $(FLOW_DIR)/sram_inputs.tcl \
+ROUTE_INPUTS := $(OUT)/4_cts.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk $(LAYOUT_SETTINGS) \
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/markers.tcl $(LAYOUT_PINS) $(FLOW_DIR)/sram_inputs.tcl \
 	$(wildcard tools/hooks/route.tcl)
 FINAL := $(OUT)/final
 
@@ -41,7 +47,7 @@ gds: $(FINAL)/$(DESIGN).gds
 $(OUT)/2_floorplan.odb: $(call stamp,floorplan,$(FLOORPLAN_INPUTS))
 	@mkdir -p $(OUT)/logs
 	@echo "floorplan: $(DESIGN) at $(THREADS) threads"
-	$(LAYOUT_ENV) $(PNR_RUN) $(FLOW_DIR)/floorplan.tcl > $(OUT)/logs/2_floorplan.log 2>&1 \
+	$(LAYOUT_ENV) $(PNR_RUN) $(FLOORPLAN_SCRIPT) > $(OUT)/logs/2_floorplan.log 2>&1 \
 		|| { tail -30 $(OUT)/logs/2_floorplan.log; exit 1; }
 	@grep -E "^(floorplan|pins|ties|scan):|PSM-0040|^Design area" $(OUT)/logs/2_floorplan.log
 
@@ -82,8 +88,8 @@ $(OUT)/5_2_route.spef $(OUT)/5_2_route.def $(OUT)/5_2_route.v: $(OUT)/5_2_route.
 # matches sign-off's on long nets.
 FIX_ROUNDS := 3
 OPEN_RUN := openroad -no_init -exit
-FIX_INPUTS := $(OUT)/5_2_route.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk \
-	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/slew_check.tcl $(FLOW_DIR)/markers.tcl
+FIX_INPUTS := $(OUT)/5_2_route.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk $(LAYOUT_SETTINGS) \
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/slew_check.tcl $(FLOW_DIR)/markers.tcl $(LAYOUT_PINS)
 $(OUT)/5_route.odb: $(call stamp,fix,$(FIX_INPUTS))
 	@mkdir -p $(OUT)/logs $(FINAL)
 	@echo "fix: $(DESIGN) at $(THREADS) threads, up to $(FIX_ROUNDS) rounds"

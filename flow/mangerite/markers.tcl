@@ -31,7 +31,7 @@ proc count_pin_markers {report_file pin_file outline} {
       error "markers: unreadable line $number of $pin_file: '$line'"
     }
     lassign $line port edge layer position
-    if {$edge ni {west south inner_east inner_north} || ![string is double -strict $position]} {
+    if {$edge ni {west south east north inner_east inner_north} || ![string is double -strict $position]} {
       error "markers: unreadable line $number of $pin_file: '$line'"
     }
     if {$edge ni $edges} { continue }

@@ -28,9 +28,11 @@ foreach line $lines {
     south       { set location [list $position [expr {$pin_depth / 2}]]; set span [list 0 $die_width] }
     inner_east  { set location [list [expr {$inner_x - $pin_depth / 2}] $position]; set span [list $inner_y $die_height] }
     inner_north { set location [list $position [expr {$inner_y - $pin_depth / 2}]]; set span [list $inner_x $die_width] }
+    east        { set location [list [expr {$die_width - $pin_depth / 2}] $position]; set span [list 0 $die_height] }
+    north       { set location [list $position [expr {$die_height - $pin_depth / 2}]]; set span [list 0 $die_width] }
     default     { error "pins: unknown edge '$edge' for $port" }
   }
-  if {$edge in {west inner_east}} {
+  if {$edge in {west east inner_east}} {
     set size [list $pin_depth $width]
     set pitch $track_pitch_y
     set wanted HORIZONTAL

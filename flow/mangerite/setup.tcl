@@ -89,6 +89,11 @@ set scan_chains_px 7
 set scan_chains_hclk 1
 set scan_stripe_height 40.0
 
+# Derivative settings
+# A derivative's own file, named by LAYOUT_SETTINGS, sets its outline, pins,
+# regions and spares over the L's, which stay the defaults.
+if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
+
 # Libraries
 # Views come from the flow's platform, which sign-off reads too. The SRAM
 # timing views are the PDK's, because the platform's copies quote the

@@ -1,0 +1,31 @@
+# Rectangular derivative settings
+
+# Outline
+# A plain 1.6:1 rectangle in the second host's slot of 1,720 x 1,075 um, on
+# the site and row grid: 3,579 sites of 0.48 um and 278 rows of 3.78 um inside
+# the L's core margins. The core then holds the cells and macros of the first
+# synthesis at about 60%, the derivative's own utilization.
+set die_width 1717.92
+set die_height 1073.52
+set notch_width 0.0
+set notch_height 0.0
+set utilisation_target 60.0
+
+# Macro columns
+# The 3D column stands against the west and north core edges and the split
+# column against the east and south edges, each as two facing pairs. The
+# neck between them is the only north-south path for signals, because over a
+# macro only Metal5 carries them, east-west.
+set split_pair_gap 60.0
+
+# Output registers at the ink-out pins
+# The box stands against the east core edge, across the ink-out pin range.
+set output_registers {^u_flow[./](ink_out|second)_}
+set output_box_width 120.0
+set output_box_margin 40.0
+
+# Spare cells
+# The macros take nearly half of the core, so a finer grid than the L's is
+# needed for 42 groups or more within 150 um of every point.
+set spare_pitch 140.0
+set spare_reach 140.0

@@ -1,0 +1,31 @@
+# Rectangular derivative
+# A new layout of the eco1 function in a plain 1.6:1 rectangle, at grade 140
+# only. It takes grade 140's synthesis of the patched copy, revision B's
+# constraints (pixel ports at 50%), its own pin order, floorplan script and
+# settings, and runs every other stage of the flow in build/mangerite-rect
+# with stamps of its own, so the released layouts stay as they are.
+
+RECT := $(BUILD)/$(DESIGN)-rect
+RECT_NETLIST := $(BUILD)/$(DESIGN)-eco1/synth/$(DESIGN).v
+RECT_PINS := $(FLOW_DIR)/$(DESIGN)_rect.pins
+RECT_SETTINGS := $(FLOW_DIR)/rect.tcl
+RECT_SDC := constraints/$(DESIGN)_revb_func.sdc
+rect_make = $(MAKE) --no-print-directory GRADE=140 OUT=$(RECT) STAMPS=$(RECT)/stamps \
+	NETLIST_SYNTH=$(RECT_NETLIST) LAYOUT_SDC=$(RECT_SDC) LAYOUT_PINS=$(RECT_PINS) \
+	FLOORPLAN_SCRIPT=$(FLOW_DIR)/floorplan_rect.tcl LAYOUT_SETTINGS=$(RECT_SETTINGS)
+
+# Pin order
+# The pin file is generated and committed. West pins start below the 3D
+# column, east pins above the split column, and px_clk lies below the neck.
+RECT_PIN_ARGS := --west-start 150.36 --east-start 745.08 --south-start 40.32 --clock 949.92
+.PHONY: rect-pins
+rect-pins:
+	python3 scripts/rect_pins.py $(RECT_PIN_ARGS) --out $(RECT_PINS)
+
+# Layout stages
+.PHONY: rect-synth rect-floorplan rect-place rect-cts rect-route rect-gds
+rect-synth:
+	$(MAKE) --no-print-directory eco1-synth GRADE=140
+
+rect-floorplan rect-place rect-cts rect-route rect-gds: rect-%: rect-synth
+	$(rect_make) $*
