@@ -80,8 +80,8 @@ include flow/slew.mk
 # equivalence of the placed netlist with the RTL and the early sign-off of
 # the placed layout. A failing own check passes only while its key stands in
 # signoff/pending.
-.PHONY: test test-docs test-model test-markers test-function test-grades test-eco1 test-flow test-equivalence test-early test-floorplan
-test: test-docs test-model test-markers test-function test-grades test-eco1 test-flow test-equivalence test-early test-floorplan
+.PHONY: test test-docs test-model test-markers test-function test-grades test-eco1 test-rect test-flow test-equivalence test-early test-floorplan
+test: test-docs test-model test-markers test-function test-grades test-eco1 test-rect test-flow test-equivalence test-early test-floorplan
 	@echo "test: every CI check passed"
 
 # Every document must parse without a warning
@@ -133,15 +133,23 @@ own_check = if $(MAKE) --no-print-directory $(1); then echo "own check $(1): pas
 
 .PHONY: signoff signoff-grade signoff-reva signoff-revb own-checks own-checks-revb release release-grade drc-extra drc-extra-eco1
 # The patched copy of eco1 is made once, ahead of the grades that share it.
+# The derivative shares grade 140's synthesis of the patched copy, which is
+# therefore made ahead of the jobs that run side by side.
 signoff:
 	$(MAKE) --no-print-directory eco1-source
-	$(MAKE) --no-print-directory signoff-grades
+	$(MAKE) --no-print-directory eco1-synth GRADE=140
+	$(MAKE) --no-print-directory signoff-grades signoff-derivative
 
 .PHONY: signoff-grades
 signoff-grades: $(addprefix signoff-grade-,$(GRADES))
 
 signoff-grade-%:
 	$(MAKE) --no-print-directory -j 1 signoff-grade GRADE=$*
+
+.PHONY: signoff-derivative
+signoff-derivative:
+	$(MAKE) --no-print-directory -j 1 signoff-rect
+	$(MAKE) --no-print-directory -j 1 own-checks-rect
 
 signoff-grade:
 	$(MAKE) --no-print-directory -j 1 signoff-reva signoff-revb
@@ -194,7 +202,11 @@ own-checks-revb:
 # Release runs of both grades and revisions, with every check and nothing open
 release:
 	$(MAKE) --no-print-directory eco1-source
-	$(MAKE) --no-print-directory release-grades
+	$(MAKE) --no-print-directory release-grades release-derivative
+
+.PHONY: release-derivative
+release-derivative:
+	$(MAKE) --no-print-directory -j 1 release-rect
 
 .PHONY: release-grades
 release-grades: $(addprefix release-grade-,$(GRADES))

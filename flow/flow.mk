@@ -81,19 +81,22 @@ $(OUT)/5_2_route.odb: $(call stamp,route,$(ROUTE_INPUTS))
 
 $(OUT)/5_2_route.spef $(OUT)/5_2_route.def $(OUT)/5_2_route.v: $(OUT)/5_2_route.odb ;
 
-# Slew fix on the routed wires
+# Slew and hold fix on the routed wires
 # Each round lists the drivers of the nets whose extracted slew lies within
 # 15% of a limit, sizes them up and routes their nets again, until the check
 # lists none. The check runs in the open timer, whose delay calculation
-# matches sign-off's on long nets.
+# matches sign-off's on long nets. A hold fix then repairs the routed layout
+# where its hold slack at the fast corner is under 0.03 ns, and leaves it as
+# it is otherwise.
 FIX_ROUNDS := 3
 OPEN_RUN := openroad -no_init -exit
 FIX_INPUTS := $(OUT)/5_2_route.odb $(LAYOUT_CONSTRAINTS) tools/tools.mk $(LAYOUT_SETTINGS) \
-	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/slew_check.tcl $(FLOW_DIR)/markers.tcl $(LAYOUT_PINS)
+	$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/slew_check.tcl $(FLOW_DIR)/markers.tcl $(LAYOUT_PINS) \
+	$(FLOW_DIR)/hold_fix.tcl $(FLOW_DIR)/sram_inputs.tcl
 $(OUT)/5_route.odb: $(call stamp,fix,$(FIX_INPUTS))
 	@mkdir -p $(OUT)/logs $(FINAL)
 	@echo "fix: $(DESIGN) at $(THREADS) threads, up to $(FIX_ROUNDS) rounds"
-	@rm -f $(OUT)/5_3_fix_* $(OUT)/5_2_route.drivers $(OUT)/logs/5_fix_*.log $(OUT)/logs/5_slew_check_*.log
+	@rm -f $(OUT)/5_3_fix_* $(OUT)/5_4_hold.* $(OUT)/5_2_route.drivers $(OUT)/logs/5_fix_*.log $(OUT)/logs/5_slew_check_*.log
 	input=$(OUT)/5_2_route; for round in $$(seq 1 $$(($(FIX_ROUNDS) + 1))); do \
 		SLEW_DEF=$$input.def SLEW_DRIVERS=$$input.drivers $(OPEN_RUN) $(FLOW_DIR)/slew_check.tcl \
 			> $(OUT)/logs/5_slew_check_$$round.log 2>&1 || { tail -30 $(OUT)/logs/5_slew_check_$$round.log; exit 1; }; \
@@ -107,6 +110,10 @@ $(OUT)/5_route.odb: $(call stamp,fix,$(FIX_INPUTS))
 		input=$$output; \
 		if grep -qE "^fix: no cell resized" $(OUT)/logs/5_fix_$$round.log; then break; fi; \
 	done; \
+	HOLD_IN=$$input HOLD_OUT=$(OUT)/5_4_hold $(LAYOUT_ENV) $(PNR_RUN) $(FLOW_DIR)/hold_fix.tcl \
+		> $(OUT)/logs/5_hold_fix.log 2>&1 || { tail -30 $(OUT)/logs/5_hold_fix.log; exit 1; }; \
+	grep -E "^hold_fix:|^Design area" $(OUT)/logs/5_hold_fix.log; \
+	if [ -f $(OUT)/5_4_hold.odb ]; then input=$(OUT)/5_4_hold; fi; \
 	cp $$input.def $(FINAL)/$(DESIGN).def; cp $$input.v $(FINAL)/$(DESIGN).v; \
 	cp $$input.spef $(OUT)/5_route.spef; cp $$input.odb $@
 

@@ -29,3 +29,28 @@ rect-synth:
 
 rect-floorplan rect-place rect-cts rect-route rect-gds: rect-%: rect-synth
 	$(rect_make) $*
+
+# Sign-off of the derivative
+RECT_CONFIG := signoff/$(DESIGN)-rect.toml
+RECT_RUN := $(DESIGN)-rect
+.PHONY: signoff-rect release-rect drc-extra-rect test-rect test-rect-function test-rect-early
+signoff-rect: eco1-source rect-gds
+	$(MAKE) --no-print-directory views-rect
+	$(SIGNOFF) run $(RECT_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(RECT_RUN)
+
+release-rect: eco1-source
+	$(SIGNOFF) run $(RECT_CONFIG) --release -j $(THREADS) --out $(SIGNOFF_OUT)/release-rect
+
+drc-extra-rect: eco1-source
+	$(SIGNOFF) run $(RECT_CONFIG) -D decks=extra --only drc -j $(THREADS) --out $(SIGNOFF_OUT)/drc-extra-rect
+
+# Continuous integration of the derivative
+# The patched copy's bench against the derivative's configuration, and the
+# early sign-off of its placed layout.
+test-rect: test-rect-function test-rect-early
+
+test-rect-function: eco1-source
+	$(SIGNOFF) run $(RECT_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci-rect-function
+
+test-rect-early: eco1-source rect-place
+	$(SIGNOFF) run $(RECT_CONFIG) --early $(RECT)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-rect-early

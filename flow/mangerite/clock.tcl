@@ -108,6 +108,7 @@ if {![info exists tree_options]} { set tree_options {} }
 # The weakest buffer is left out, because the builder used it to balance
 # branches and its long wires broke the clock transition limit after routing.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+if {[info exists clock_buffer_distance]} { lappend tree_options -distance_between_buffers $clock_buffer_distance }
 clock_tree_synthesis -sink_clustering_size $cluster_size -buf_list $tree_buffers {*}$tree_options
 
 # Buffer long clock wires
@@ -186,6 +187,7 @@ set chain_cell sg13g2_buf_2
 set chain_slower {sg13g2_buf_4 sg13g2_buf_8}
 set chain_faster {sg13g2_buf_1}
 set chain_limit 8
+set fanout_limit 8
 set fh [open $report_dir/cts_sram_clocks.rpt w]
 foreach inst $srams {
   set name [$inst getName]
@@ -224,8 +226,41 @@ foreach inst $srams {
       [expr {[tcl::mathfunc::min {*}$times] - $margin}] $margin]
   }
 
+  # Join the tree at the gate's clock net
+  # Where that net has no room left under the library's fanout limit, as
+  # where the capture gates of several banks share one leaf, the chain joins
+  # a twin of the net's driver instead: the same cell beside it, on the same
+  # input net, so that the chain still shares the tree up to the gate.
+  set join_net [[$gate findITerm CLK] getNet]
+  if {[llength [$join_net getITerms]] > $fanout_limit} {
+    set driver "NULL"
+    foreach iterm [$join_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+      error "clock: the clock net [$join_net getName] of [$gate getName] is full and has no buffer to copy"
+    }
+    set twin_name "[$driver getName]_sram"
+    set twin [$block findInst $twin_name]
+    if {$twin eq "NULL"} {
+      set twin [odb::dbInst_create $block [$driver getMaster] $twin_name]
+      $twin setLocation {*}[$driver getLocation]
+      $twin setOrient [$driver getOrient]
+      $twin setPlacementStatus PLACED
+      [$twin findITerm A] connect [[$driver findITerm A] getNet]
+      set twin_net [odb::dbNet_create $block "[$join_net getName]_sram"]
+      $twin_net setSigType CLOCK
+      [$twin findITerm X] connect $twin_net
+      puts "clock: [$join_net getName] is full, so $twin_name copies [$driver getName] for the SRAM clocks"
+    }
+    set join_net [[$twin findITerm X] getNet]
+    if {[llength [$join_net getITerms]] > $fanout_limit} {
+      error "clock: the twin net [$join_net getName] is full too, at $name"
+    }
+  }
+
   # Grow the chain until the arrival fits
-  $clock_pin connect [[$gate findITerm CLK] getNet]
+  $clock_pin connect $join_net
   lassign [$gate getLocation] gate_x gate_y
   set location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
   set chain {}

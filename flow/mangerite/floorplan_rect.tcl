@@ -145,7 +145,8 @@ foreach bterm [$block getBTerms] {
   set ink_high [expr {max($ink_high, $centre)}]
 }
 if {$ink_low > $ink_high} { error "floorplan: no ink-out pin is placed" }
-set output_box [list [expr {$core_x1 - $output_box_width}] [expr {$ink_low - $output_box_margin}] \
+set split_top [expr {$s3 + $split_height + $macro_halo}]
+set output_box [list [expr {$core_x1 - $output_box_width}] [expr {max($ink_low - $output_box_margin, $split_top)}] \
   $core_x1 [expr {$ink_high + $output_box_margin}]]
 set output_region [odb::dbRegion_create $block output_registers]
 $output_region setRegionType INCLUSIVE

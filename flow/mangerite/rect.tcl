@@ -2,9 +2,10 @@
 
 # Outline
 # A plain 1.6:1 rectangle in the second host's slot of 1,720 x 1,075 um, on
-# the site and row grid: 3,579 sites of 0.48 um and 278 rows of 3.78 um inside
-# the L's core margins. The core then holds the cells and macros of the first
-# synthesis at about 60%, the derivative's own utilization.
+# the site and row grid: 3,579 sites of 0.48 um by 284 rows of 3.78 um, and a
+# core of 3,537 sites by 278 rows inside the L's margins. The core then holds
+# the cells and macros of the first synthesis at about 60%, the derivative's
+# own utilization.
 set die_width 1717.92
 set die_height 1073.52
 set notch_width 0.0
@@ -19,7 +20,8 @@ set utilisation_target 60.0
 set split_pair_gap 60.0
 
 # Output registers at the ink-out pins
-# The box stands against the east core edge, across the ink-out pin range.
+# The box stands against the east core edge, across the ink-out pin range,
+# and ends below at the split column's halo.
 set output_registers {^u_flow[./](ink_out|second)_}
 set output_box_width 120.0
 set output_box_margin 40.0
@@ -29,3 +31,11 @@ set output_box_margin 40.0
 # needed for 42 groups or more within 150 um of every point.
 set spare_pitch 140.0
 set spare_reach 140.0
+
+# Clock tree
+# The trunk reaches both macro columns across the neck. Built freely, the
+# tree kept 0.12 ns of skew, but the repair of its long wires and slow edges
+# afterwards put buffers into some branches only and left 0.52 ns between
+# the 3D banks' capture flops. With buffers at most 500 um apart from the
+# start, the repairs have less to do, and skew stayed at 0.28 ns.
+set clock_buffer_distance 500.0
