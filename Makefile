@@ -72,6 +72,7 @@ include flow/paths.mk
 include flow/eco1_measure.mk
 include flow/rect.mk
 include flow/rect_checks.mk
+include flow/rect_judge.mk
 include flow/pictures.mk
 include flow/slew.mk
 
