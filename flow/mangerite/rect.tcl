@@ -32,10 +32,17 @@ set output_box_margin 40.0
 set spare_pitch 140.0
 set spare_reach 140.0
 
+# Channels
+# At the L's 80 um, global routing left 71 tracks over on the gcell edges at
+# channel A's mouth into the neck, at the gap between the 3D pairs and in
+# the west margin beside 3D bank 0, where the channel's nets turned. At 100 um
+# it left 13, and the neck still spans 297 um by 449 um.
+set macro_channel 100.0
+
 # Clock tree
-# The trunk reaches both macro columns across the neck. Built freely, the
-# tree kept 0.12 ns of skew, but the repair of its long wires and slow edges
-# afterwards put buffers into some branches only and left 0.52 ns between
-# the 3D banks' capture flops. With buffers at most 500 um apart from the
-# start, the repairs have less to do, and skew stayed at 0.28 ns.
-set clock_buffer_distance 500.0
+# The trunk reaches both macro columns across the neck. The tree's slow edges
+# were mended after it was built, by sizing some branches up and buffering
+# others, which left up to 0.54 ns of skew where the builder had 0.10 ns.
+# The builder is given the mend's own slew aim, so that it sizes the tree for
+# it and leaves less to mend.
+set clock_build_slew [expr {$clock_slew_share * $clock_slew_limit}]
