@@ -333,23 +333,24 @@ AHB outputs           out  5.000      2.693 (``hreadyout``)  0.199 (``hrdata[10]
 
 The ``eco1`` databases keep the budgets of their revision. Their worst
 setup and hold slack by group, in ns (``make port-timing-reva-eco1`` and
-``port-timing-revb-eco1``, with ``GRADE=160`` for grade 160), differ from
-the base's above by at most 0.04 ns, except ``hrdata[8]``, which now
-carries INFO bit 8 through a spare mux and is the worst AHB output:
+``port-timing-revb-eco1``, with ``GRADE=160`` for grade 160, on the clock
+check's extraction as for the base), differ from the base's above by at most
+0.04 ns, except ``hrdata[8]``, which now carries INFO bit 8 through a spare
+mux and is the worst AHB output:
 
 ================= ============= ============= ============= =============
 Port group        140 eco1, A   140 eco1, B   160 eco1, A   160 eco1, B
 ================= ============= ============= ============= =============
-``px_in_valid``   1.898 / 0.288 1.184 / 0.288 1.455 / 0.283 0.830 / 0.283
-``px_in_data``    3.054 / 0.134 2.340 / 0.134 2.823 / 0.144 2.198 / 0.144
-``px_in_mark``    2.271 / 0.157 1.557 / 0.157 1.672 / 0.158 1.047 / 0.158
-``ink_out_ready`` 2.281 / 0.259 1.450 / 0.299 1.514 / 0.438 0.776 / 0.476
-``px_in_ready``   3.263 / 0.243 2.549 / 0.243 2.828 / 0.218 2.203 / 0.218
-``ink_out_valid`` 3.185 / 0.259 2.300 / 0.313 2.705 / 0.249 1.924 / 0.299
-``ink_out_data``  3.207 / 0.176 2.392 / 0.235 2.633 / 0.171 1.934 / 0.219
-``ink_out_mark``  3.266 / 0.213 2.443 / 0.267 2.672 / 0.242 1.908 / 0.280
-AHB inputs        2.824 / 0.143 2.824 / 0.143 3.323 / 0.128 3.323 / 0.128
-AHB outputs       2.383 / 0.198 2.383 / 0.198 2.586 / 0.199 2.585 / 0.199
+``px_in_valid``   1.913 / 0.287 1.199 / 0.287 1.455 / 0.284 0.830 / 0.284
+``px_in_data``    3.057 / 0.134 2.343 / 0.134 2.824 / 0.144 2.199 / 0.144
+``px_in_mark``    2.281 / 0.158 1.567 / 0.158 1.669 / 0.159 1.044 / 0.159
+``ink_out_ready`` 2.271 / 0.261 1.442 / 0.301 1.511 / 0.440 0.773 / 0.479
+``px_in_ready``   3.265 / 0.244 2.551 / 0.244 2.831 / 0.218 2.206 / 0.218
+``ink_out_valid`` 3.183 / 0.261 2.290 / 0.319 2.712 / 0.249 1.925 / 0.301
+``ink_out_data``  3.205 / 0.175 2.383 / 0.236 2.629 / 0.170 1.929 / 0.221
+``ink_out_mark``  3.269 / 0.215 2.441 / 0.270 2.670 / 0.245 1.912 / 0.283
+AHB inputs        2.854 / 0.144 2.854 / 0.144 3.332 / 0.127 3.332 / 0.127
+AHB outputs       2.389 / 0.197 2.389 / 0.197 2.600 / 0.199 2.601 / 0.199
 ================= ============= ============= ============= =============
 
 Each revision A layout was also timed with the revision B budget, and kept

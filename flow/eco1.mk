@@ -91,7 +91,7 @@ $$(ECO1_DIR_$(1))/5_route.odb: $$(call stamp,eco1-$(1),$$(ECO1_FROM_$(1))/5_rout
 		|| { grep -E "^(eco1|markers):|Error" $$(ECO1_DIR_$(1))/logs/6_eco1.log; exit 1; }
 	@grep -E "^(eco1|markers):" $$(ECO1_DIR_$(1))/logs/6_eco1.log
 
-$$(ECO1_DIR_$(1))/final/$$(DESIGN).def $$(ECO1_DIR_$(1))/final/$$(DESIGN).v $$(ECO1_DIR_$(1))/final/$$(DESIGN).spef: \
+$$(ECO1_DIR_$(1))/final/$$(DESIGN).def $$(ECO1_DIR_$(1))/final/$$(DESIGN).v $$(ECO1_DIR_$(1))/5_route.spef: \
 	$$(ECO1_DIR_$(1))/5_route.odb ;
 $$(STAMPS)/eco1-$(1).md5: $$(ECO1_FROM_$(1))/5_route.odb
 
@@ -145,7 +145,7 @@ $(foreach revision,reva revb,$(eval $(call eco1_repeat_rule,$(revision))))
 # Each runs the base check on the eco1 files through a second make, which is
 # told that the eco1 stage's outputs are up to date, so that no layout stage
 # starts again. The scan chains are the base's, since no flop moved.
-ECO1_BUILT = $(foreach file,5_route.odb final/$(DESIGN).def final/$(DESIGN).v final/$(DESIGN).spef final/$(DESIGN).gds,-o $(1)/$(file))
+ECO1_BUILT = $(foreach file,5_route.odb 5_route.spef final/$(DESIGN).def final/$(DESIGN).v final/$(DESIGN).gds,-o $(1)/$(file))
 eco1_check = $(MAKE) --no-print-directory $(2) OUT=$(1) STAMPS=$(1)/stamps $(call ECO1_BUILT,$(1))
 ECO1_BASE_reva := $(OUT)
 ECO1_BASE_revb := $(REVB)
@@ -168,8 +168,11 @@ check-clock-$(1)-eco1:
 check-tm2-$(1)-eco1:
 	$$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $$(ECO1_DIR_$(1))/final/$$(DESIGN).gds --top $$(DESIGN)
 
+# The port timing reads the final parasitics that the clock check extracts,
+# as for the base, so it runs after it.
 port-timing-$(1)-eco1:
 	@mkdir -p $$(ECO1_DIR_$(1))/logs
+	@test -f $$(ECO1_DIR_$(1))/final/$$(DESIGN).spef || { echo "port-timing-$(1)-eco1: no final parasitics, run check-clock-$(1)-eco1 first"; exit 1; }
 	OUT_DIR=$$(ECO1_DIR_$(1)) SDC=$$(LAYOUT_SDC) REVB_SDC=$$(REVB_FUNC_SDC) PORT_REVISION=$$(ECO1_PORT_REVISION_$(1)) \
 		TIMING_DB=$$(ECO1_DIR_$(1))/5_route.odb TIMING_SPEF=$$(ECO1_DIR_$(1))/final/$$(DESIGN).spef \
 		$$(PNR_RUN) $$(FLOW_DIR)/port_timing.tcl > $$(ECO1_DIR_$(1))/logs/port_timing.log 2>&1 \
@@ -213,6 +216,29 @@ own-checks-$(1)-eco1:
 	@$$(call own_check,check-equivalence-$(1)-eco1)
 endef
 $(foreach revision,reva revb,$(eval $(call eco1_check_rules,$(revision))))
+
+# Clock nets that the change reached
+# Every clock net's wires, sign-off capacitance and worst pin slew at the slow
+# corner are compared with the base's, from the whole runs of both and the
+# slew dumps of their slew classes, and the coupling that other nets add is
+# listed by net.
+ECO1_BASE_RUN_reva := $(RUN_NAME)-reva
+ECO1_BASE_RUN_revb := $(RUN_NAME)-revb
+ECO1_SLOW_SPEF := parasitics/slow_1p08V_125C.spef
+.PHONY: eco1-clock-coupling eco1-clock-coupling-reva eco1-clock-coupling-revb
+eco1-clock-coupling: eco1-clock-coupling-reva eco1-clock-coupling-revb
+
+define eco1_coupling_rule
+eco1-clock-coupling-$(1):
+	python3 scripts/clock_coupling.py --base-def $$(ECO1_BASE_$(1))/final/$$(DESIGN).def \
+		--def $$(ECO1_DIR_$(1))/final/$$(DESIGN).def \
+		--base-spef $$(SIGNOFF_OUT)/$$(ECO1_BASE_RUN_$(1))/$$(ECO1_SLOW_SPEF) \
+		--spef $$(SIGNOFF_OUT)/$$(RUN_NAME)-$(1)-eco1/$$(ECO1_SLOW_SPEF) \
+		--base-slews $$(SLEW_DIR)/$$(ECO1_BASE_RUN_$(1))/slews_slow.tsv \
+		--slews $$(SLEW_DIR)/$$(RUN_NAME)-$(1)-eco1/slews_slow.tsv \
+		--out $$(ECO1_DIR_$(1))/reports/eco1_clock_coupling.rpt
+endef
+$(foreach revision,reva revb,$(eval $(call eco1_coupling_rule,$(revision))))
 
 # Checks of the patched copy on its own
 .PHONY: check-xprop-eco1

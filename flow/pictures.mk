@@ -20,3 +20,18 @@ doc/notch-revb$(GRADE_SUFFIX).png: $(REVB_FINAL)/$(DESIGN).gds scripts/notch_pic
 layout-pictures:
 	$(MAKE) --no-print-directory picture PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_PNG=doc/layout$(GRADE_SUFFIX).png
 	$(MAKE) --no-print-directory picture PICTURE_DEF=$(REVB_FINAL)/$(DESIGN).def PICTURE_PNG=doc/layout-revb$(GRADE_SUFFIX).png
+
+# Close view of the eco1 gates and their new nets
+# One window for both grades, so that the pictures compare. It holds every
+# gate of the six inks, and the notch east of the inner edge takes the
+# legend. The mux of hrdata[8] stands near the loader, outside the window,
+# and the legend gives its place.
+ECO1_WINDOW := 660 280 1520 1350
+ECO1_LEGEND := 1175 1290
+.PHONY: eco1-picture
+eco1-picture: doc/eco1-$(GRADE).png
+
+doc/eco1-$(GRADE).png: $(ECO1)/final/$(DESIGN).gds scripts/eco1_picture.py
+	$(KLAYOUT_PYTHON) scripts/eco1_picture.py --gds $< --def $(ECO1)/final/$(DESIGN).def \
+		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --top $(DESIGN) --window $(ECO1_WINDOW) --legend $(ECO1_LEGEND) \
+		--title "Mangerite-CME grade $(GRADE), revision A" --out $@

@@ -252,6 +252,9 @@ AHB outputs, base (ns)          +2.463          +2.446          +2.703          
 port hold, worst (ns)           +0.134          +0.134          +0.128          +0.128
 =============================== =============== =============== =============== ===============
 
+These port figures read the ECO stage's own extraction. The section Review
+findings H1 to H3 gives them again on the base's extraction (H2).
+
 Extra-rule DRC
 --------------
 
@@ -287,6 +290,154 @@ nine of the base and the two of ``eco1``, both caught) and 9 of 9 on
 revision B, in both grades. The planted faults that patch
 ``rtl/lut3d_unit.sv`` reached the ``eco1`` bench and were caught.
 
+Review findings H1 to H3
+------------------------
+
+The review of release 1.3 raised three findings on the ``eco1`` layouts
+(design review, section Review of release 1.3). None of them changed a
+database. ``make gds``, ``make eco revb-gds`` and ``make eco1-gds`` at
+``THREADS=6`` in both grades rebuilt the four base and the four ``eco1``
+layouts with the DEF and GDS digests of release 1.3, before and after the
+change of the stage below, so no whole sign-off run was repeated.
+
+H1: clock pin slew of grade 140, revision A
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's extraction gives a worst clock pin slew of 0.152 ns at the slow
+corner on the ``eco1`` layout of grade 140, revision A, against 0.138 ns on
+the base (``make slew-classes-reva-eco1``). ``make eco1-clock-coupling``
+(``scripts/clock_coupling.py``) compares every clock net's wires in the base
+and ``eco1`` DEF files, its capacitance in the slow SPEF of both whole runs
+and its worst pin slew in their slew dumps, and lists the coupling that other
+nets add. The worst pin is the same in both layouts, and its net kept its
+wires::
+
+    clock nets: 767, with other wires after the change: 1 (clknet_leaf_2__00522_)
+    worst clock pin slew before: 0.1382 ns at clkbuf_leaf_7__00450_/A on clknet_0__00450_
+    worst clock pin slew after:  0.1518 ns at clkbuf_leaf_7__00450_/A on clknet_0__00450_
+    clock net              wires    slew ns   after    rise  cap fF   after  coupling added by net (fF)
+    clknet_0__00450_       same      0.1382  0.1518 +0.0135   53.29   61.71  eco1_ink1_i8 11.84, ...
+    clknet_leaf_2__00522_  changed   0.1171  0.1193 +0.0022    9.87   10.59  _16648_ 0.32, ...
+
+``clknet_0__00450_`` is the root net below the clock gate of the output
+head entry (``u_flow.u_gate_head``), and its Metal4 trunk runs north at x 1083.215 um from y 521.2 to 659.8 um. The
+new net ``eco1_ink1_i8``, from ink 1's inverter in group 25 to its NAND in
+group 24, runs on the next Metal4 track (x 1083.630 um) beside it for
+90.7 um, from y 561.5 to 652.3 um. That adds 11.8 fF of coupling and raises
+the net from 53.3 to 61.7 fF, and the slew of all eight leaf buffers that it
+drives by 13 to 14 ps. The rise therefore comes from coupling to a new net,
+not from the redrawn pin access, and it is kept: 0.152 ns lies within the
+clock-path limit of 0.17 ns. The redrawn net ``clknet_leaf_2__00522_``
+gained 2 ps, to 0.119 ns, and its largest new coupling is to ``_16648_``,
+ink 4's rounded bit, which the stage routed again to its new mux. The stage
+holds no clock wire and does not compare them, and the redraw stays.
+
+======== ======== ============== ============================== ==========================================
+Database Clock    Worst clock    Largest rise                   Coupling added to that net
+         nets     pin slew (ns)
+         redrawn
+======== ======== ============== ============================== ==========================================
+140, A   1        0.138 to 0.152 ``clknet_0__00450_``, +13.5 ps 11.8 fF, ``eco1_ink1_i8``
+140, B   1        0.138 to 0.142 ``clknet_leaf_4__00450_``,     1.0 fF, ink 1's product bit 2, routed again
+                                 +4.8 ps
+160, A   0        0.149 to 0.149 ``clknet_leaf_46_px_clk``,     11.6 fF, ink 5's product bit 3, routed
+                                 +12.8 ps                       again, and 8.9 fF, ``eco1_ink0_n1``
+160, B   0        0.149 to 0.149 ``clknet_6_7__f_px_clk``,      11.1 fF, ``eco1_ink1_n1``
+                                 +9.9 ps
+======== ======== ============== ============================== ==========================================
+
+Revision B's ``eco1`` stage redrew the same pin access of
+``clknet_leaf_2__00522_`` in grade 140. On revision B the worst pin is
+again ``clkbuf_leaf_7__00450_/A``, which rose by 4.2 ps from 2.0 fF of
+coupling to ``eco1_ink1_any`` and 1.2 fF to ``eco1_ink4_a``, since the same
+spares are wired there on other routes. The revision B ECO of release 1.0
+(the ink-out pins, in both grades since release 1.2) redrew clock wires too.
+The same script on the base runs of revision A and B lists three leaf nets in
+grade 140 (``clknet_leaf_12_px_clk``, ``clknet_leaf_3_px_clk`` and
+``clknet_leaf_6__00450_``) and one in grade 160 (``clknet_leaf_6__00451_``),
+each a pin access or a short jog at the notch's inner corner, with at most
+2.1 ps more slew. Revision B's released databases were not rebuilt for this.
+
+H2: extraction of the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own clock check and port timing read ``final/mangerite.spef``. On a base
+layout the clock check writes that file with the open extractor at nominal
+RC, but the ``eco1`` stage wrote its own extraction there, so the ``eco1``
+figures came from another extractor. The stage now writes its extraction to
+``5_route.spef`` beside its database, as the base's route stage does, and
+removes any final SPEF, so the clock check of each ``eco1`` layout extracts
+it as for the base and the port timing reads the same file. The extraction
+follows the writing of the database, DEF and netlist, and those kept their
+digests. Revision B's base runs no clock check of its own, and its port
+timing reads the extraction of its ECO stage, so its figures on the open
+extraction were measured on a copy of its DEF in a scratch folder
+(``flow/mangerite/clock_check.tcl`` and ``port_timing.tcl``). The ``eco1``
+figures after the change are from ``make own-checks-eco1`` (and
+``GRADE=160``), in which all 52 own checks passed. Figures at the slow corner
+(``px_clk``), port slack against each revision's own budget:
+
+================== ============ ============ ============ ============ ============ ============
+Grade 140          A, base      A, eco1      A, eco1      B, base      B, eco1      B, eco1
+                                before       after        (open)       before       after
+================== ============ ============ ============ ============ ============ ============
+insertion (ns)     1.755        1.729        1.756        1.755        1.723        1.756
+skew (ns)          0.233        0.253        0.234        0.233        0.247        0.234
+SRAM clock lead    0.140 to     0.137 to     0.140 to     0.140 to     0.137 to     0.140 to
+(ns)               0.241        0.238        0.241        0.241        0.238        0.241
+clock slew (ns)    0.129        0.141        0.141        0.129        0.134        0.133
+pixel ports (ns)   +1.914       +1.898       +1.913       +1.200       +1.184       +1.199
+AHB outputs (ns)   +2.463       +2.383       +2.389       +2.463       +2.383       +2.389
+port hold (ns)     +0.134       +0.134       +0.134       +0.134       +0.134       +0.134
+================== ============ ============ ============ ============ ============ ============
+
+================== ============ ============ ============ ============ ============ ============
+Grade 160          A, base      A, eco1      A, eco1      B, base      B, eco1      B, eco1
+                                before       after        (open)       before       after
+================== ============ ============ ============ ============ ============ ============
+insertion (ns)     1.792        1.743        1.793        1.792        1.742        1.792
+skew (ns)          0.347        0.337        0.348        0.348        0.338        0.348
+SRAM clock lead    0.155 to     0.155 to     0.155 to     0.155 to     0.155 to     0.155 to
+(ns)               0.215        0.215        0.215        0.215        0.215        0.215
+clock slew (ns)    0.139        0.138        0.139        0.139        0.138        0.139
+pixel ports (ns)   +1.455       +1.455       +1.455       +0.789       +0.776       +0.773
+AHB outputs (ns)   +2.703       +2.586       +2.600       +2.703       +2.585       +2.601
+port hold (ns)     +0.127       +0.128       +0.127       +0.127       +0.128       +0.127
+================== ============ ============ ============ ============ ============ ============
+
+On the same extraction the ``eco1`` tree's insertion, skew and SRAM leads
+lie within 1 ps of the base's in every database, as they should for an
+unchanged tree. What differs is the change itself: the worst AHB output is
+now ``hrdata[8]`` (74 and 103 ps below the base's worst, ``hresp`` and
+``hreadyout``), the own clock slew of grade 140, revision A carries the
+coupling of H1 (0.141 against 0.129 ns), and grade 160, revision B's
+``ink_out_ready`` input has 16 ps less slack (+0.773 ns at 50%). The base
+figures of revision B on its ECO stage's extraction, as the README gives
+them, are +1.184 and +0.791 ns. The hand-off notes give the new ``eco1``
+port figures by group.
+
+H3: pictures of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-picture`` (and ``GRADE=160``) draws ``doc/eco1-140.png`` and
+``doc/eco1-160.png`` with ``scripts/eco1_picture.py`` from the revision A
+``eco1`` GDS and DEF of each grade. Each shows one window (x 660 to 1520 um,
+y 280 to 1350 um) with the routed layout dimmed, the 48 ink gates labelled
+by spare group with the ink and the gate names of Mapping, the 48 new ink
+nets in their layers' colours, and the E15 product registers and the bit-0
+registers of both entries. The ``hrdata[8]`` mux in group 8, near the
+loader, lies outside the window, and the legend gives its place. Revision B
+takes the same spares in each grade. The pictures are 171 and 184 kB and
+repeat byte for byte.
+
+.. image:: ../doc/eco1-140.png
+   :width: 450
+   :alt: eco1 gates and new nets of grade 140, revision A
+
+.. image:: ../doc/eco1-160.png
+   :width: 450
+   :alt: eco1 gates and new nets of grade 160, revision A
+
 Not checked
 -----------
 
@@ -299,12 +450,15 @@ Not checked
 * The detailed router redrew the pin access of one clock leaf net,
   ``clknet_leaf_2__00522_``, by about a micron in both grade 140 databases,
   while routing the touched nets. The tree's cells, places and sinks are
-  unchanged (frozen ``clock_tree``), and the clock checks pass.
-* The own clock check reads each layout's final extraction, which for the
-  ``eco1`` layouts is the ECO stage's own and is written by another
-  extractor than the base's. It differs from the base's on every net, on
-  clock nets by up to 9 fF, so the ``eco1`` insertion and skew (1.729 and
-  0.253 ns at grade 140, revision A) differ from the base's (1.755 and
-  0.233 ns) by up to 47 ps. Sign-off's own extraction gives a worst clock
-  pin slew of 0.152 ns at grade 140, revision A, against 0.138 ns on the
-  base, still within 0.17 ns; the rise was not traced to a net.
+  unchanged (frozen ``clock_tree``), and the clock checks pass. The stage
+  neither holds nor compares the clock wires, so a later change could
+  redraw more of them unseen (H1).
+* No rule keeps the new nets away from clock wires. Their coupling raises
+  clock pin slews at the slow corner by up to 13.5 ps, to 0.152 ns at most
+  (H1).
+* Revision B's base port timing still reads its ECO stage's extraction, so
+  its before figures on the open extraction (H2) come from a scratch run
+  that no make target repeats.
+* The trace of H1 reads the whole runs of release 1.3 and their slew dumps,
+  which match the present layouts by their DEF digests. No whole sign-off
+  run was repeated for H1 to H3, since no database changed.

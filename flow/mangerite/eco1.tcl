@@ -520,9 +520,13 @@ write_def $out_dir/final/$design.def
 write_verilog $out_dir/final/$design.v
 
 # Time the result
+# The stage's extraction is written beside the database. The final
+# parasitics are left to the own checks, which extract them with the open
+# extractor as for the base, so that the figures of both compare.
+file delete -force $out_dir/final/$design.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/final/$design.spef
-read_rc_corners $out_dir/final/$design.spef
+write_spef $out_dir/5_route.spef
+read_rc_corners $out_dir/5_route.spef
 set end_figures [endpoint_figures "eco1"]
 set violators [limit_violators]
 set new_violators [lmap entry $violators { if {$entry in $start_violators} continue; set entry }]
