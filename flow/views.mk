@@ -33,6 +33,8 @@ VIEWS_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 VIEWS_SCRIPTS := flow/views.mk $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_lef.tcl $(FLOW_DIR)/views_corner.tcl \
 	$(FLOW_DIR)/views_arrival.tcl constraints/$(DESIGN)_views.sdc scripts/check_lef_notch.py $(FLOW_DIR)/setup.tcl
 NOTCH_CHECK = python3 scripts/check_lef_notch.py --settings $(FLOW_DIR)/setup.tcl --macro $(DESIGN)
+# A derivative names its own abstract check (VIEWS_LEF_CHECK_<revision>) and
+# more inputs of its views, such as its settings file (VIEWS_INPUTS_<revision>).
 
 .PHONY: views check-lef-notch check-views-constraints
 views: $(addprefix views-,$(VIEW_REVISIONS))
@@ -40,7 +42,7 @@ check-lef-notch: $(addprefix check-lef-notch-,$(VIEW_REVISIONS))
 check-views-constraints: $(addprefix check-views-constraints-,$(VIEW_REVISIONS))
 
 # Run one layout session at a time, each at THREADS threads
-.NOTPARALLEL: views views-reva views-revb views-reva-eco1 views-revb-eco1
+.NOTPARALLEL: views views-reva views-revb views-reva-eco1 views-revb-eco1 views-rect
 
 # Rules of one revision
 # $(1) is the revision, $(2) its build folder of views, $(3) the folder that
@@ -57,6 +59,7 @@ $(1)_check_sdcs = $$(or $$(BLOCK_SDC_DIR),$(2)/constraints)
 $(1)_check_dir = $$(or $$(CHECK_DIR),$(2)/constraints_check)
 $(1)_pins := $$(FLOW_DIR)/$$(DESIGN)_$(4).pins
 $(1)_sources := $(3)/5_route.odb $(addprefix $(3)/final/$$(DESIGN).,def v gds)
+$(1)_lef_check = $$(or $$(VIEWS_LEF_CHECK_$(1)),$$(NOTCH_CHECK))
 $(1)_large := $(addprefix $(2)/$$(DESIGN).,gds def v) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef)
 $(1)_libs := $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).lib)
 $(1)_small := $(2)/$$(DESIGN).lef $$($(1)_libs) $$($(1)_block_sdcs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256
@@ -72,10 +75,10 @@ views-$(1): $$($(1)_small)
 
 # Digest of the inputs, rewritten only when their content changes
 $(2)/inputs.md5: FORCE
-	@missing="$$(strip $$(foreach file,$$($(1)_sources) $$($(1)_constraints) $$($(1)_pins),$$(if $$(wildcard $$(file)),,$$(file))))"; \
+	@missing="$$(strip $$(foreach file,$$($(1)_sources) $$($(1)_constraints) $$($(1)_pins) $$(VIEWS_INPUTS_$(1)),$$(if $$(wildcard $$(file)),,$$(file))))"; \
 	if [ -n "$$$$missing" ]; then echo "views-$(1): missing $$$$missing"; exit 1; fi
 	@mkdir -p $$(@D)
-	@cat $$($(1)_sources) $$($(1)_constraints) $$($(1)_pins) $$(VIEWS_SCRIPTS) $$(VIEWS_RCX_RULES) | md5sum > $$@.new
+	@cat $$($(1)_sources) $$($(1)_constraints) $$($(1)_pins) $$(VIEWS_SCRIPTS) $$(VIEWS_RCX_RULES) $$(VIEWS_INPUTS_$(1)) | md5sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views-$(1): inputs from $(3) changed"; fi
 
 # Copies of the final layout and netlist
@@ -102,14 +105,14 @@ $$($(1)_libs) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef
 		done; \
 	done
 
-# Abstract with the notch free on every layer
+# Abstract with the notch free on every layer, or of the whole rectangle
 $(2)/$$(DESIGN).lef: $(2)/inputs.md5
 	@echo "views-$(1): abstract, $$(THREADS) threads"
 	VIEWS_REV=$(1) VIEWS_DB=$(3)/5_route.odb VIEWS_LEF=$$@ \
 		$$(PNR_RUN) $$(FLOW_DIR)/views_lef.tcl > $(2)/views_lef.log 2>&1 \
 		|| { tail -20 $(2)/views_lef.log; exit 1; }
 	@grep "^views_lef:" $(2)/views_lef.log
-	$$(NOTCH_CHECK) $$@
+	$$($(1)_lef_check) $$@
 
 # Block constraints of each mode, with the default corner first
 $(2)/constraints/$$(DESIGN)_$(4)_%_block.sdc: $$($(1)_arrivals) scripts/block_sdc.py
@@ -130,9 +133,11 @@ $(2)/MANIFEST.sha256: $$($(1)_large)
 
 # Notch check of the committed abstract (NOTCH_LEF checks another)
 check-lef-notch-$(1):
-	$$(NOTCH_CHECK) $$(or $$(NOTCH_LEF),$(5)/$$(DESIGN).lef)
+	$$($(1)_lef_check) $$(or $$(NOTCH_LEF),$(5)/$$(DESIGN).lef)
 
 # The check must fail on a copy of the abstract with an obstruction planted in the notch
+# A derivative with an abstract check of its own has no notch, and plants its own fault.
+ifeq ($$(VIEWS_LEF_CHECK_$(1)),)
 check-lef-notch-fault-$(1):
 	@mkdir -p $(2)/faults
 	sed '/^  OBS/,/^  END/ s/^\(    LAYER Metal3 ;\)$$$$/\1\n      RECT  1500 900 1600 1000 ;/' \
@@ -143,6 +148,7 @@ check-lef-notch-fault-$(1):
 	@grep -q "OBS Metal3 RECT 1500 900 1600 1000 lies inside the notch" $(2)/faults/notch_obstruction.log \
 		|| { echo "check-lef-notch-fault-$(1): the planted obstruction is not listed"; exit 1; }
 	@echo "check-lef-notch-fault-$(1): the check failed on the planted obstruction, as it must"
+endif
 
 # Port slack under the block constraints and under the project's
 # Each block file is read first by the open timer with nothing else set. Each
@@ -209,3 +215,15 @@ $(foreach revision,reva revb,$(eval $(call views_rules,$(revision),$(VIEWS_DIR)/
 VIEWS_NAME_reva-eco1 := revision A with eco1
 VIEWS_NAME_revb-eco1 := revision B with eco1
 $(foreach revision,reva revb,$(eval $(call views_rules,$(revision)-eco1,$(VIEWS_DIR)/$(revision)$(GRADE_SUFFIX)-eco1,$(ECO1_DIR_$(revision)),$(revision),views/$(revision)$(GRADE_SUFFIX)-eco1)))
+
+# Views of the rectangular derivative, at grade 140 only
+# It has revision B's constraints and a pin order, abstract check and
+# settings of its own.
+ifeq ($(GRADE),140)
+VIEWS_NAME_rect := rectangular derivative
+VIEWS_FUNC_SDC_rect := constraints/$(DESIGN)_revb_func.sdc
+VIEWS_INPUTS_rect := $(FLOW_DIR)/rect.tcl
+VIEWS_LEF_CHECK_rect = python3 scripts/check_lef_notch.py --settings $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/rect.tcl \
+	--pins $(FLOW_DIR)/$(DESIGN)_rect.pins --macro $(DESIGN)
+$(eval $(call views_rules,rect,$(VIEWS_DIR)/rect,$(or $(VIEWS_SOURCE),$(BUILD)/$(DESIGN)-rect),rect,views/rect))
+endif

@@ -43,15 +43,16 @@ class Results:
         sys.stdout.flush()
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^set\s+(\w+)\s+\{(.*)\}\s*$", line)
-            if not match:
-                match = re.match(r"^set\s+(\w+)\s+([-\w.]+)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^set\s+(\w+)\s+\{(.*)\}\s*$", line)
+                if not match:
+                    match = re.match(r"^set\s+(\w+)\s+([-\w.]+)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -126,6 +127,9 @@ def read_def(path):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.findall(r"-?\d+", re.search(r"DIEAREA(.*?);", text).group(1))]
     die = list(zip(die[0::2], die[1::2]))
+    if len(die) == 2:
+        (x0, y0), (x1, y1) = die
+        die = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
 
     components = {}
     for item in statements(section(text, "COMPONENTS")):
@@ -185,7 +189,7 @@ def snap_up(value, origin, step):
     return origin + math.ceil((value - origin) / step - 1e-6) * step
 
 
-def expected_macros(settings, geometry, lef):
+def expected_macros(settings, geometry, lef, rectangle):
     lut3d_width, lut3d_height = lef[settings["lut3d_master"]]["size"]
     split_width, split_height = lef[settings["split_master"]]["size"]
     channel = number(settings, "macro_channel")
@@ -195,6 +199,17 @@ def expected_macros(settings, geometry, lef):
     y1 = snap_down(y2 - number(settings, "lut3d_pair_gap") - lut3d_height, core_y0, ROW_HEIGHT)
     y0 = snap_down(y1 - channel - lut3d_height, core_y0, ROW_HEIGHT)
     x_east = snap_down(core_x1 - split_width, core_x0, SITE_WIDTH)
+    lut3d = {("lut3d", "0"): (core_x0, y0, "FS"), ("lut3d", "1"): (core_x0, y1, "N"),
+             ("lut3d", "2"): (core_x0, y2, "FS"), ("lut3d", "3"): (core_x0, y3, "N")}
+    if rectangle:
+        # Stack the split pairs in one column against the east and south core edges
+        s0 = core_y0
+        s1 = snap_up(s0 + split_height + channel, core_y0, ROW_HEIGHT)
+        s2 = snap_up(s1 + split_height + number(settings, "split_pair_gap"), core_y0, ROW_HEIGHT)
+        s3 = snap_up(s2 + split_height + channel, core_y0, ROW_HEIGHT)
+        return {**lut3d,
+                ("split", "0"): (x_east, s0, "FS"), ("split", "1"): (x_east, s1, "N"),
+                ("split", "2"): (x_east, s2, "FS"), ("split", "3"): (x_east, s3, "N")}
     x_west = snap_down(x_east - number(settings, "split_pair_gap") - split_width, core_x0, SITE_WIDTH)
     y_high = snap_up(core_y0 + split_height + channel, core_y0, ROW_HEIGHT)
     return {
@@ -208,7 +223,8 @@ def expected_macros(settings, geometry, lef):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="flow settings, each file read over the ones before it")
     parser.add_argument("--pins", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
@@ -231,15 +247,26 @@ def main():
     results = Results()
 
     # Outline
+    # A notch of zero width and height makes the outline a plain rectangle,
+    # which has no inner edges, bands or output corner.
     width, height = number(settings, "die_width"), number(settings, "die_height")
-    inner_x = width - number(settings, "notch_width")
-    inner_y = height - number(settings, "notch_height")
+    notch_width, notch_height = number(settings, "notch_width"), number(settings, "notch_height")
+    if (notch_width > 0) != (notch_height > 0):
+        raise SystemExit(f"check_floorplan: the settings give a notch of {notch_width} x {notch_height} um")
+    rectangle = notch_width == 0
+    inner_x = width - notch_width
+    inner_y = height - notch_height
     margin_x, margin_y = number(settings, "core_margin_x"), number(settings, "core_margin_y")
     wanted = {(0.0, 0.0), (width, 0.0), (width, inner_y), (inner_x, inner_y), (inner_x, height), (0.0, height)}
     found = {(round(x, 3), round(y, 3)) for x, y in design["die"]}
     wanted = {(round(x, 3), round(y, 3)) for x, y in wanted}
-    problems = [] if found == wanted else [f"die polygon {sorted(found)} is not the L {sorted(wanted)}"]
-    results.report("outline", problems, f"L of {width} x {height} um, inner corner ({inner_x:.2f}, {inner_y:.2f})")
+    if rectangle:
+        problems = [] if found == wanted and len(design["die"]) == 4 else [
+            f"die polygon {sorted(found)} is not the rectangle {sorted(wanted)}"]
+        results.report("outline", problems, f"rectangle of {width} x {height} um")
+    else:
+        problems = [] if found == wanted else [f"die polygon {sorted(found)} is not the L {sorted(wanted)}"]
+        results.report("outline", problems, f"L of {width} x {height} um, inner corner ({inner_x:.2f}, {inner_y:.2f})")
 
     core_x0, core_y0 = margin_x, margin_y
     core_x1, core_y1 = width - margin_x, height - margin_y
@@ -278,6 +305,8 @@ def main():
     band_width, band_length = number(settings, "eco_band_width"), number(settings, "eco_band_length")
     bands = [(core_inner_x - band_width, core_inner_y - band_width, core_inner_x, core_inner_y + band_length),
              (core_inner_x, core_inner_y - band_width, core_inner_x + band_length, core_inner_y)]
+    if rectangle:
+        bands = []
     halo = number(settings, "macro_halo")
     halos = []
     for name, component in components.items():
@@ -305,13 +334,34 @@ def main():
                 problems.append(f"{name} lies in the halo of {macro}")
     problems += [f"admitted band cell {name} is not in a band" for name in sorted(admitted - in_bands)]
     detail = f"notch, {len(bands)} inner-edge bands and {len(halos)} macro halos are free of cells"
+    if rectangle:
+        detail = f"{len(halos)} macro halos are free of cells"
     if admitted:
         detail += f", but for {len(admitted)} admitted band cells ({', '.join(sorted(admitted))})"
     results.report("keep-outs", problems, detail)
 
-    # Output corner
-    reach = number(settings, "output_corner_size")
-    corner_boxes = [(core_inner_x - reach, core_inner_y - reach, core_inner_x, core_inner_y + reach)]
+    # Output corner, or the rectangle's output box
+    # The rectangle's box stands against the east core edge and spans the
+    # ink-out pins with the margin of the settings, but ends below at the
+    # split column's halo, as the floorplan draws it.
+    if rectangle:
+        box_width, box_margin = number(settings, "output_box_width"), number(settings, "output_box_margin")
+        centres = [(box[1] + box[3]) / 2 for name, pin in design["pins"].items()
+                   if name.startswith("ink_out_") for _, box in pin["shapes"]]
+        if not centres:
+            raise SystemExit("check_floorplan: no ink-out pin is placed in the DEF")
+        split_top = (expected_macros(settings, geometry, lef, rectangle)[("split", "3")][1]
+                     + lef[settings["split_master"]]["size"][1] + number(settings, "macro_halo"))
+        corner_boxes = [(core_x1 - box_width, max(min(centres) - box_margin, split_top),
+                         core_x1, max(centres) + box_margin)]
+        box_name = "output box"
+        box_text = (f"in ({corner_boxes[0][0]:.2f}, {corner_boxes[0][1]:.2f}) to "
+                    f"({corner_boxes[0][2]:.2f}, {corner_boxes[0][3]:.2f}) at the ink-out pins")
+    else:
+        reach = number(settings, "output_corner_size")
+        corner_boxes = [(core_inner_x - reach, core_inner_y - reach, core_inner_x, core_inner_y + reach)]
+        box_name = "output corner"
+        box_text = f"within {reach} um of the inner corner"
     pattern = settings.get("output_registers", "")
     problems = []
     found = 0
@@ -321,10 +371,13 @@ def main():
         found += 1
         x0, y0, x1, y1 = component_box(component, lef)
         if not any(b[0] - 1e-6 <= x0 and x1 <= b[2] + 1e-6 and b[1] - 1e-6 <= y0 and y1 <= b[3] + 1e-6 for b in corner_boxes):
-            problems.append(f"output register {name} at ({x0:.1f}, {y0:.1f}) is outside the {reach} um corner box")
+            if rectangle:
+                problems.append(f"output register {name} at ({x0:.1f}, {y0:.1f}) is outside the output box")
+            else:
+                problems.append(f"output register {name} at ({x0:.1f}, {y0:.1f}) is outside the {reach} um corner box")
     if found == 0:
         problems.append(f"no flop matches the output register pattern {pattern}")
-    results.report("output corner", problems, f"{found} output registers within {reach} um of the inner corner")
+    results.report(box_name, problems, f"{found} output registers {box_text}")
 
     # Capture flops
     problems = []
@@ -372,6 +425,7 @@ def main():
     edges = {
         "west": lambda b: abs(b[0]) < 1e-6 and 0 < b[1] and b[3] < height,
         "south": lambda b: abs(b[1]) < 1e-6 and 0 < b[0] and b[2] < width,
+        "east": lambda b: abs(b[2] - width) < 1e-6 and 0 < b[1] and b[3] < inner_y,
         "inner_east": lambda b: abs(b[2] - inner_x) < 1e-6 and inner_y < b[1] and b[3] < height,
         "inner_north": lambda b: abs(b[3] - inner_y) < 1e-6 and inner_x < b[0] and b[2] < width,
     }
@@ -401,7 +455,7 @@ def main():
 
     # Macro places
     problems = []
-    expected = expected_macros(settings, geometry, lef)
+    expected = expected_macros(settings, geometry, lef, rectangle)
     seen = set()
     for name, component in components.items():
         if component["master"] not in lef or lef[component["master"]]["class"] != "BLOCK":

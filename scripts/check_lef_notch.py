@@ -9,17 +9,73 @@ EPSILON = 1e-6
 OUTLINE_NAMES = ("die_width", "die_height", "notch_width", "notch_height")
 
 
-def read_outline(path):
+def read_outline(paths):
     figures = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+([-0-9.]+)\s*$", line)
-            if match and match.group(1) in OUTLINE_NAMES:
-                figures[match.group(1)] = float(match.group(2))
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+([-0-9.]+)\s*$", line)
+                if match and match.group(1) in OUTLINE_NAMES:
+                    figures[match.group(1)] = float(match.group(2))
     missing = [name for name in OUTLINE_NAMES if name not in figures]
     if missing:
-        raise ValueError(f"{path} does not set {', '.join(missing)}")
+        raise ValueError(f"{' and '.join(paths)} do not set {', '.join(missing)}")
     return [figures[name] for name in OUTLINE_NAMES]
+
+
+def read_pin_order(path):
+    """Edge, layer and centre of each port, as the pin order file gives them."""
+    pins = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 4:
+                raise ValueError(f"line {number} of {path} is unreadable")
+            try:
+                pins[words[0]] = (words[1], words[2], float(words[3]))
+            except ValueError:
+                raise ValueError(f"line {number} of {path} is unreadable") from None
+    if not pins:
+        raise ValueError(f"{path} lists no port")
+    return pins
+
+
+def edge_problems(shapes, uses, pins, width, height):
+    """Signal pins of the abstract that are missing or stand off their edge of the pin order."""
+    problems = []
+    found = {}
+    for owner, layer, kind, values, line in shapes:
+        if owner.startswith("PIN ") and kind == "RECT" and uses.get(owner[4:]) not in ("POWER", "GROUND"):
+            found.setdefault(owner[4:], []).append((layer, values, line))
+    touches = {
+        "west": lambda left, bottom, right, top: abs(left) < EPSILON,
+        "east": lambda left, bottom, right, top: abs(right - width) < EPSILON,
+        "south": lambda left, bottom, right, top: abs(bottom) < EPSILON,
+        "north": lambda left, bottom, right, top: abs(top - height) < EPSILON,
+    }
+    for name, (edge, layer, position) in sorted(pins.items()):
+        if edge not in touches:
+            problems.append(f"PIN {name}: the pin order puts it on an edge '{edge}' that a rectangle has not")
+            continue
+        if name not in found:
+            problems.append(f"PIN {name} has no shape in the abstract")
+            continue
+        on_edge = False
+        for shape_layer, values, line in found[name]:
+            left, right = sorted(values[0::2])
+            bottom, top = sorted(values[1::2])
+            centre = (left + right) / 2 if edge in ("south", "north") else (bottom + top) / 2
+            if shape_layer == layer and touches[edge](left, bottom, right, top) and abs(centre - position) < 0.005:
+                on_edge = True
+        if not on_edge:
+            layer_found, values, line = found[name][0]
+            coordinates = " ".join(f"{value:g}" for value in values)
+            problems.append(f"line {line}: PIN {name} {layer_found} RECT {coordinates} is not on the {edge} edge "
+                            f"at {position:g} um on {layer}")
+    problems += [f"PIN {name} of the abstract is not in the pin order" for name in sorted(set(found) - set(pins))]
+    return problems
 
 
 def tokens(path):
@@ -50,8 +106,9 @@ def numbers(words, line):
 
 
 def read_macro(path, macro):
-    """Shapes of the macro as (owner, layer, kind, coordinates, line), and its size."""
+    """Shapes of the macro as (owner, layer, kind, coordinates, line), its size and the use of each pin."""
     shapes = []
+    uses = {}
     size = None
     stream = tokens(path)
     inside = False
@@ -80,12 +137,15 @@ def read_macro(path, macro):
                 name = next(stream)[1]
                 if name != macro:
                     raise ValueError(f"line {line}: END {name} inside MACRO {macro}")
-                return shapes, size
+                return shapes, size, uses
         elif word == "SIZE":
             _, words = statement(stream)
             if len(words) != 3 or words[1] != "BY":
                 raise ValueError(f"line {line}: cannot read SIZE {' '.join(words)}")
             size = (float(words[0]), float(words[2]))
+        elif pin and not section and word == "USE":
+            _, words = statement(stream)
+            uses[pin] = words[0] if words else ""
         elif section and word == "LAYER":
             _, words = statement(stream)
             layer = words[0]
@@ -154,7 +214,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
     parser.add_argument("--macro", default="mangerite")
-    parser.add_argument("--settings", help="layout settings that set die_width, die_height, notch_width and notch_height")
+    parser.add_argument("--settings", nargs="+",
+                        help="layout settings that set die_width, die_height, notch_width and notch_height, "
+                        "each file read over the ones before it")
+    parser.add_argument("--pins", help="pin order file; every signal pin must then lie on its edge at its place")
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--notch", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"))
     args = parser.parse_args()
@@ -168,8 +231,12 @@ def main():
         else:
             parser.error("give --settings, or both --die and --notch")
         notch = (die_width - notch_width, die_height - notch_height, die_width, die_height)
-        print(f"check_lef_notch: {args.lef}, MACRO {args.macro}, notch ({notch[0]:.2f}, {notch[1]:.2f}) to ({notch[2]:.2f}, {notch[3]:.2f})")
-        shapes, size = read_macro(args.lef, args.macro)
+        if notch_width == 0 and notch_height == 0:
+            print(f"check_lef_notch: {args.lef}, MACRO {args.macro}, a rectangle with no notch")
+        else:
+            print(f"check_lef_notch: {args.lef}, MACRO {args.macro}, notch ({notch[0]:.2f}, {notch[1]:.2f}) to ({notch[2]:.2f}, {notch[3]:.2f})")
+        pin_order = read_pin_order(args.pins) if args.pins else None
+        shapes, size, uses = read_macro(args.lef, args.macro)
     except (OSError, ValueError, StopIteration) as error:
         print(f"check_lef_notch: FAIL, cannot check: {str(error) or 'the file ends early'}")
         return 1
@@ -188,13 +255,20 @@ def main():
             coordinates = " ".join(f"{value:g}" for value in values)
             problems.append(f"line {line}: {owner} {layer} {kind} {coordinates} lies inside the notch")
 
+    if pin_order is not None:
+        problems += edge_problems(shapes, uses, pin_order, die_width, die_height)
+
     print(f"check_lef_notch: read {pins} pin shapes and {obstructions} obstruction shapes")
     for problem in problems:
         print(f"check_lef_notch: FAIL {problem}")
     if problems:
         print(f"check_lef_notch: FAIL, {len(problems)} problem{'s' if len(problems) != 1 else ''}")
         return 1
-    print("check_lef_notch: pass, no shape inside the notch")
+    if pin_order is not None:
+        outline = "" if notch_width == 0 and notch_height == 0 else ", and no shape inside the notch"
+        print(f"check_lef_notch: pass, {len(pin_order)} pins on their edges as {args.pins} gives{outline}")
+    else:
+        print("check_lef_notch: pass, no shape inside the notch")
     return 0
 
 

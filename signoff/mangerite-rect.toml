@@ -1,4 +1,5 @@
-include = ["signoff/mangerite-rect.limits.toml", "signoff/mangerite-common.toml", "signoff/decks-$decks.toml"]
+include = ["signoff/mangerite-rect.limits.toml", "signoff/mangerite-common.toml", "signoff/decks-$decks.toml",
+    "signoff/mangerite-rect-views.toml", "signoff/faults-rect.toml"]
 name = "mangerite-rect"
 design = "$design_file"
 

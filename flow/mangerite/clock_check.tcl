@@ -4,6 +4,8 @@ set design mangerite
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/$design"}]
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$out_dir/final/$design.def"}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+# MODE_SDC names another file of the mode, such as a derivative's own
+set mode_sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : "constraints/${design}_$mode.sdc"}]
 set report_dir $out_dir/reports
 set spef_file $out_dir/final/$design.spef
 set result_file $report_dir/clock_check_$mode.txt
@@ -30,7 +32,7 @@ proc judge {ok text} {
 }
 
 # Read the routed layout
-foreach file [list $def_file constraints/${design}_$mode.sdc] {
+foreach file [list $def_file $mode_sdc] {
   if {![file exists $file]} { error "clock_check: no file $file" }
 }
 read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -63,7 +65,7 @@ read_spef $spef_file
 # The derates are set to 1 afterwards, so that the arrivals are the tree's
 # own and the early and late values are the same.
 set ::clock_tree_built 1
-read_sdc constraints/${design}_$mode.sdc
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 foreach side {-early -late} {
   foreach kind {-cell_delay -net_delay} { set_timing_derate $side $kind 1.0 }
@@ -166,7 +168,7 @@ judge [expr {[llength $delayed] == 0 && $shared_pins > 0}] [format "%-5s SRAM ad
 # The limit is read from the mode's constraint files, as the timer keeps no
 # query for a clock-path transition limit. SLEW_LIMIT sets one for a trial.
 set slew_limit ""
-foreach file [glob constraints/${design}_$mode.sdc constraints/${design}_${mode}_*.tcl] {
+foreach file [glob $mode_sdc constraints/${design}_${mode}_*.tcl] {
   set fh [open $file]
   foreach line [split [read $fh] "\n"] {
     if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+.*-clock_path} $line -> value]} { set slew_limit $value }

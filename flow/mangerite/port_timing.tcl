@@ -30,6 +30,8 @@ set pixel_inputs {px_in_valid px_in_data[*] px_in_mark[*] ink_out_ready}
 set pixel_outputs {px_in_ready ink_out_valid ink_out_data[*] ink_out_mark[*]}
 set ahb_inputs {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
 set ahb_outputs {hreadyout hresp hrdata[*]}
+set control_inputs {px_rst_n scan_in[*]}
+set control_outputs {scan_out[*]}
 
 # Read a budget figure of the constraints
 # The pixel share is set in each revision's file, the fabric period and the
@@ -53,12 +55,25 @@ interp delete $grades
 set h_period [read_figure $body_file {^set h_period ([0-9.]+)}]
 set ahb_share [read_figure $body_file {^set ahb_delay \[expr \{([0-9.]+) \* \$h_period\}\]}]
 
+# Take the reset and scan ports too
+# PORT_CONTROLS=1 times px_rst_n and the scan ports at the shares that the
+# common body gives them in every revision. Scan chain 7 runs on hclk. The
+# release of px_rst_n is synchronized, so it has no hold check.
+set controls [expr {[info exists ::env(PORT_CONTROLS)] && $::env(PORT_CONTROLS) eq "1"}]
+set groups [list pixel in $pixel_inputs pixel out $pixel_outputs ahb in $ahb_inputs ahb out $ahb_outputs]
+if {$controls} {
+  set reset_share [read_figure $body_file {^set reset_delay \[expr \{([0-9.]+) \* \$px_period\}\]}]
+  set px_scan_share [read_figure $body_file {^set px_scan_delay \[expr \{([0-9.]+) \* \$px_period\}\]}]
+  set h_scan_share [read_figure $body_file {^set h_scan_delay \[expr \{([0-9.]+) \* \$h_period\}\]}]
+  lappend groups control in $control_inputs control out $control_outputs
+  puts "port_timing: px_rst_n at $reset_share, scan ports at $px_scan_share of px_clk and $h_scan_share of hclk"
+}
+
 # Collect the ports in order
 # An input that the netlist leaves unconnected has no path, so it is listed apart.
 set ports {}
 set unused {}
-foreach {group direction patterns} [list pixel in $pixel_inputs pixel out $pixel_outputs \
-    ahb in $ahb_inputs ahb out $ahb_outputs] {
+foreach {group direction patterns} $groups {
   foreach pattern $patterns {
     set found [get_ports $pattern]
     if {[llength $found] == 0} {
@@ -136,7 +151,17 @@ foreach entry $ports {
   lassign $entry name group direction
   set row [format "%-18s %-4s" $name $direction]
   foreach revision {A B} {
-    set budget [expr {$group eq "pixel" ? $share($revision) * $px_period : $ahb_share * $h_period}]
+    if {$group eq "control"} {
+      if {$name eq "px_rst_n"} {
+        set budget [expr {$reset_share * $px_period}]
+      } elseif {[string match {scan_*\[7\]} $name]} {
+        set budget [expr {$h_scan_share * $h_period}]
+      } else {
+        set budget [expr {$px_scan_share * $px_period}]
+      }
+    } else {
+      set budget [expr {$group eq "pixel" ? $share($revision) * $px_period : $ahb_share * $h_period}]
+    }
     set value $slack($revision,setup,$name)
     if {$value eq ""} {
       append row [format " %8.3f %8s" $budget none]
@@ -156,6 +181,10 @@ foreach entry $ports {
   }
   foreach revision {A B} {
     set value $slack($revision,hold,$name)
+    if {$value eq "" && $name eq "px_rst_n" && $group eq "control"} {
+      append row [format " %8s" false]
+      continue
+    }
     if {$value eq ""} {
       append row [format " %8s" none]
       incr failures

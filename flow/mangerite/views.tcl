@@ -2,7 +2,7 @@
 
 set design mangerite
 set revision $::env(VIEWS_REV)
-set revision_name [string map {reva-eco1 "revision A with metal change eco1" revb-eco1 "revision B with metal change eco1" reva "revision A" revb "revision B"} $revision]
+set revision_name [string map {reva-eco1 "revision A with metal change eco1" revb-eco1 "revision B with metal change eco1" reva "revision A" revb "revision B" rect "rectangular derivative"} $revision]
 set corner $::env(VIEWS_CORNER)
 set routed_db $::env(VIEWS_DB)
 set view_dir $::env(VIEWS_DIR)
