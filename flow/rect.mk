@@ -54,3 +54,9 @@ test-rect-function: eco1-source
 
 test-rect-early: eco1-source rect-place
 	$(SIGNOFF) run $(RECT_CONFIG) --early $(RECT)/3_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-rect-early
+
+# Worst paths of the derivative's sign-off run, by class
+.PHONY: rect-worst-paths
+rect-worst-paths:
+	$(MAKE) --no-print-directory worst-paths SIGNOFF_RUN=$(SIGNOFF_OUT)/$(RECT_RUN) RECORD=runs/worst-paths-rect.rst \
+		PATHS_DEF=$(RECT)/final/$(DESIGN).def PATHS_SDC_func=$(RECT_SDC) PATHS_COMMAND="make rect-worst-paths"

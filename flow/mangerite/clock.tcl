@@ -108,6 +108,7 @@ if {![info exists tree_options]} { set tree_options {} }
 # The weakest buffer is left out, because the builder used it to balance
 # branches and its long wires broke the clock transition limit after routing.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+if {[info exists clock_buffer_distance]} { lappend tree_options -distance_between_buffers $clock_buffer_distance }
 if {[info exists clock_build_slew]} { lappend tree_options -max_slew $clock_build_slew }
 clock_tree_synthesis -sink_clustering_size $cluster_size -buf_list $tree_buffers {*}$tree_options
 

@@ -40,9 +40,12 @@ set spare_reach 140.0
 set macro_channel 100.0
 
 # Clock tree
-# The trunk reaches both macro columns across the neck. The tree's slow edges
-# were mended after it was built, by sizing some branches up and buffering
-# others, which left up to 0.54 ns of skew where the builder had 0.10 ns.
-# The builder is given the mend's own slew aim, so that it sizes the tree for
-# it and leaves less to mend.
+# The trunk reaches both macro columns across the neck. As built, the tree
+# kept about 0.12 ns of skew, but the clock stage's repair of long wires and
+# slow edges afterwards buffered or sized some branches only, and left 0.27
+# to 0.55 ns, depending on small changes of placement. Built with buffers at
+# most 300 um apart and to the mend step's own slew aim, the tree needs no
+# wire repair and one round of sizing, and keeps about 0.2 ns. Insertion
+# rises to about 2.3 ns, within the 2.7 ns limit.
+set clock_buffer_distance 300.0
 set clock_build_slew [expr {$clock_slew_share * $clock_slew_limit}]
