@@ -71,6 +71,24 @@ mangerite-160-revb-eco1,synth_cells,26901
 mangerite-160-revb-eco1,throughput_mpixel_s,160
 mangerite-160-revb-eco1,timed_endpoints,13636
 mangerite-160-revb-eco1,wire_length_um,2.16808e+06
+mangerite-rect,bench_latency_cycles,17
+mangerite-rect,bench_pixels_per_cycle,1
+mangerite-rect,bench_stream_end_ns,395181
+mangerite-rect,bench_stream_start_ns,324138
+mangerite-rect,cell_area_um2,469951
+mangerite-rect,core_area_um2,1.78407e+06
+mangerite-rect,die_area_um2,1.84422e+06
+mangerite-rect,excepted_endpoints,350
+mangerite-rect,exceptions,14
+mangerite-rect,hold_slack_ns,0.058936
+mangerite-rect,max_delays_ns,34.14
+mangerite-rect,period_ns,7.14
+mangerite-rect,power_mw,88.6611
+mangerite-rect,setup_slack_ns,0.447969
+mangerite-rect,synth_cells,26456
+mangerite-rect,throughput_mpixel_s,140.056
+mangerite-rect,timed_endpoints,13636
+mangerite-rect,wire_length_um,1.88465e+06
 mangerite-reva,bench_latency_cycles,17
 mangerite-reva,bench_pixels_per_cycle,1
 mangerite-reva,bench_stream_end_ns,395181
