@@ -450,3 +450,143 @@ release 1.2.
      - The Makefile named the equivalence tool in build folder paths.
      - The folders are named by their step (``equivalence/final``).
      - ``make check-equivalence`` of each revision and grade
+
+Review of release 1.3
+---------------------
+
+The cases H1 to H3 are findings of the review of release 1.3 on its four
+``eco1`` layouts. No database changed: the four base and the four ``eco1``
+layouts rebuild with the digests of release 1.3. The record Metal change
+eco1, section Review findings H1 to H3, gives the reports and the figures
+before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - medium
+     - The ``eco1`` stage's detailed route redrew the pin access of the
+       clock leaf net ``clknet_leaf_2__00522_`` in both grade 140
+       databases, and sign-off's worst clock pin slew of grade 140,
+       revision A rose from 0.138 to 0.152 ns at the slow corner, with no
+       net named for the rise.
+     - Traced to ``clkbuf_leaf_7__00450_/A`` on ``clknet_0__00450_``, whose
+       wires are unchanged. The new net ``eco1_ink1_i8`` runs beside its
+       Metal4 trunk for 90.7 um and adds 11.8 fF of coupling. The rise comes
+       from coupling to a new net, within the 0.17 ns limit, so it is kept,
+       and the redrawn net gained 2 ps. Revision B's ``eco1`` stage redrew
+       the same net, and revision B's own ECO redrew three clock leaf nets
+       in grade 140 and one in grade 160, whose databases are not rebuilt.
+     - ``make eco1-clock-coupling`` in both grades, on the whole runs of
+       release 1.3 and their slew classes (``make slew-classes-reva-eco1``
+       and the others)
+   * - H2
+     - medium
+     - The ``eco1`` stage wrote its own extraction as the final parasitics
+       that the own clock check and port timing read, while a base layout's
+       come from the clock check's open extractor, so the insertion and skew
+       of an unchanged tree differed from the base's by up to 50 ps.
+     - The stage writes its extraction beside its database, and the clock
+       check extracts the final parasitics of each ``eco1`` layout as for
+       the base. The ``eco1`` insertion, skew and SRAM leads now lie within
+       1 ps of the base's in all four databases.
+     - ``make own-checks-eco1`` in both grades (52 checks passed)
+   * - H3
+     - low
+     - No picture showed where the metal changed.
+     - ``make eco1-picture`` draws a close view of the ``eco1`` gates,
+       labelled by spare group, ink and gate, and of the new nets by layer,
+       from each grade's revision A ``eco1`` GDS and DEF
+       (``doc/eco1-140.png`` and ``doc/eco1-160.png``).
+     - ``make eco1-picture`` in both grades
+
+Release 1.4
+-----------
+
+The cases R1 to R3 come from the design review of the architecture plan,
+section Release 1.4 plan, which worked the floorplan sketch, the port
+budgets, the sign-off configuration and the budgets of the rectangular
+derivative through the plan, the derivative's locked limits, the released
+floorplan and constraints scripts, the release records and the macros'
+abstracts. They are not the architecture plan's R1 to R10 above. The review
+found the die arithmetic, the macro column heights, the pin-edge lengths for
+the pin counts, the SRAM address path lengths, power and IR drop sound, and
+it corrected two figures without a failing case: the farthest ``px_clk``
+sink lies about 1.9 mm of route from the pin, and grade 140 keeps about 220
+placed cells of headroom to its cell goal. Each case changed the plan, and
+R2 the locked limits, as its fix says, and no requirement was eased. The
+last column names the runs that cover each case, on the layout that
+``mangerite-rect`` signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - In a slot of 1.25:1 (a core of about 1,500 x 1,193 um) the 3D column
+       (785 um wide) and the split column (596 um) left a neck of about
+       119 um, the only north-south path between the two halves, since over
+       a macro only Metal5 carries signals and it runs east-west. With the
+       bilinear blend north of the neck about 365 nets had to cross it, the
+       192 split capture bits among them, against about 334 tracks on each
+       vertical layer after the router's adjustment. The L's 350 um east
+       strip and 100 um gap still showed an overflow of 71 at global route.
+       The sketch also put the 3D address logic in the south-west, away from
+       the mouths of the 3D channels.
+     - The slot is 1.6:1 (1,720 x 1,075 um, the same area), which leaves
+       316.64 um between the macros. The split blend and the ink limit stay
+       south beside the split channels, the 3D address logic sits at the
+       mouths of the 3D channels, and the nets that cross the neck are
+       counted against its tracks by layer at the first global route.
+     - ``make rect-neck`` and ``make rect-judge`` on each floorplan tried,
+       in the run record of the rectangular derivative. The south-west could
+       not hold the split side with the curves and the loader (91% of its
+       rows by release 1.3's unit areas), so placement put the bilinear
+       blend north of the neck. On the chosen floorplan 1,223 nets cross the
+       neck and the vertical layers used 578 of 738 adjusted tracks at its
+       narrowest cut; with 100 um channels global routing left 11 tracks
+       over after placement and 18 after the clock tree
+       (``doc/congestion-rect.png``).
+   * - R2
+     - medium
+     - The first limits of the derivative held every other port to 50% in
+       ``func`` in an entry that names its mode, so ``px_rst_n`` and the 16
+       scan chain ports were held to 3.57 ns (5.0 ns on the ``hclk`` chain),
+       while the constraints give them 40% whatever the pixel share.
+       Revision B's constraints would then fail the sign-off checks of input
+       and output delay.
+     - The locked limits name ``px_in_*`` and ``ink_out_*`` at 50% and hold
+       ``px_rst_n`` and the scan ports at 40% in ``func``, as for revision
+       B, so revision B's functional constraints serve the derivative as
+       they are.
+     - the ``sdc`` and ``constrained`` checks of ``mangerite-rect``, which
+       passed; ``make port-timing-rect`` with the reset and scan ports at
+       40% (worst +1.326 ns at ``ink_out_ready``)
+   * - R3
+     - medium
+     - The requirements' starting utilization of 53% cannot hold in a slot of
+       1,850,000 um2, since the 1,077,318 um2 of cells and macros need a core
+       of 2,032,676 um2 at 53%. The floorplan check held every outline to
+       53% within 3 percentage points, so it would fail the derivative, and
+       judging the rectangle on its own terms without saying so would hide
+       the change.
+     - The plan states that 53% sized the frozen L and that the derivative's
+       60% is set by the host's slot, a target of the derivative alone. The
+       floorplan check holds each outline to its own utilization within the
+       same tolerance.
+     - the floorplan check on both outlines (54.88% on the L against 53,
+       62.32% on the rectangle against 60), and ``make
+       check-floorplan-rect-fault``, which fails an overfilled rectangle at
+       67.41%

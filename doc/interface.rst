@@ -86,6 +86,62 @@ floorplan, so revision A's order from south to north becomes revision B's
 order from east to west. That order is an assumption until the halftoner's
 floorplan is approved, and only the revision B pin-order file states it.
 
+Pin places of the rectangular derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rectangular derivative of release 1.4 (plan, section Rectangular
+derivative) has the same ports on a die of 1,717.92 x 1,073.52 um. Every pin lies on an outer edge, 0.2 um wide and 1 um deep, on
+the layer's track grid, and neighbouring pins of an edge are 3.36 um apart.
+Each edge keeps revision A's order. The ports of each row below are listed in
+their order along the edge, and each bus runs from bit 0 in that direction.
+Positions are pin centres in um from the die origin. The derivative's
+pin-order file (``flow/mangerite/mangerite_rect.pins``, written by
+``scripts/rect_pins.py``) is the one place that states the position of each
+bit, and the table gives the span of each group in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 8 22 22
+
+   * - Ports
+     - Edge
+     - Layer
+     - Positions (um)
+     - Order
+   * - ``px_rst_n``, ``px_in_valid``, ``px_in_ready``, ``px_in_mark``,
+       ``px_in_data``
+     - west
+     - Metal3
+     - y 150.36 (``px_rst_n``) to 284.76 (``px_in_data[35]``)
+     - south to north
+   * - ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hready``, ``haddr``, ``hwdata``
+     - south
+     - Metal2
+     - x 40.32 (``hclk``) to 231.84 (``hwdata[31]``)
+     - west to east
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - south
+     - Metal2
+     - x 235.20 (``hrdata[0]``) to 346.08 (``hresp``)
+     - west to east
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - south
+     - Metal2
+     - x 349.44 (``scan_en``) to 406.56 (``scan_out[7]``)
+     - west to east
+   * - ``px_clk``
+     - south
+     - Metal2
+     - x 949.92
+     -
+   * - ``ink_out_data``, ``ink_out_mark``, ``ink_out_valid``,
+       ``ink_out_ready``
+     - east
+     - Metal3
+     - y 745.08 (``ink_out_data[0]``) to 916.44 (``ink_out_ready``)
+     - south to north
+
 Pixel stream
 ------------
 
@@ -187,6 +243,10 @@ the metal change ``eco1``. At 17 curve nodes INFO reads 0x0000_0011 in
 revision 0 and 0x0000_0111 in revision 1. Software should read INFO once
 after ``hresetn`` and take REVISION from bits 15:8, since it tells whether
 level-1 inks are suppressed (see Ink levels).
+
+The rectangular derivative is a new layout that carries ``eco1`` in its
+netlist. Software sees the function of revision 1, so its INFO reads
+0x0000_0111 after reset, as on the ``eco1`` databases.
 
 The status bits are synchronized copies of the pixel side's state and lag it
 by up to three ``hclk`` cycles:

@@ -481,3 +481,207 @@ at 75.6 um. VDDARRAY joins VDD. The block's supply pins are its TopMetal2
 straps. Since no TopMetal2 line is wider than 5 um, the kit's 5 um spacing
 rule for wide parallel TopMetal2 lines does not bind, and the grid has no
 rings.
+
+Rectangular derivative
+----------------------
+
+Release 1.4 adds a rectangular derivative of the block, ``rect``, for a
+second host chip, a lower-cost printer controller. That host keeps the
+halftoner's line buffer outside the block, so it takes Mangerite-CME as a
+plain rectangle in a slot of 1,720 x 1,075 um, with its own pin plan. The
+function is that of release 1.3, the frozen RTL with the metal change
+``eco1`` (level-1 suppression, REVISION 1). A new layout takes that change
+in its netlist rather than on spare cells, so the derivative is built from
+grade 140's synthesis of the patched copy and is judged by the patched bench
+and proved against the patched RTL. It is made at grade 140 only (``px_clk``
+7.14 ns, ``hclk`` 10.0 ns, scan shift 20 ns), with grade 140's
+uncertainties, derates and transition limits by pin class, and it keeps
+grade 140's release 1.1 goals (at most 93.0 mW over the streaming window, at
+most 31,500 placed cells, at least +0.3 ns of setup at the slow corner). Its
+sign-off run is ``mangerite-rect``. The L of both grades stays as released.
+
+Coordinates in this section are die coordinates in um.
+
+Outline
+~~~~~~~
+
+The die is the largest rectangle of 1.6:1, the L's own aspect, that fits
+the slot on the site and row grid. At 3.78 um a row, 284 rows (1,073.52 um)
+are the most that fit within 1,075 um. The width is the first multiple of
+the 0.48 um site at or above 1.6 times that height (1,717.63 um), which is
+3,579 sites or 1,717.92 um, within the slot's 1,720 um. The die is
+therefore 1,717.92 x 1,073.52 um (1.6003:1), 1,844,221 um2 against the limit
+of 1,850,000 um2, and 12.6% less than the L's 2,109,609 um2. It has no notch
+and no cut-out.
+
+The core margins are the L's, 10.08 um (21 sites) and 11.34 um (3 rows), so
+the core runs from (10.08, 11.34) to (1,707.84, 1,062.18). It is 1,697.76 x
+1,050.84 um, 3,537 sites by 278 rows, and 1,784,074 um2.
+
+Utilization
+~~~~~~~~~~~
+
+By the rule of the Floorplan section, the cells and macros of the first
+synthesis take 1,077,318 um2 (376,678 um2 of standard cells, 44,518 um2 for
+the scan flops over plain flops and 656,122 um2 of macros). Over the
+derivative's core that is 1,077,318 / 1,784,074 = 60.4%.
+
+The requirements' starting utilization of 53% sized the L, which stays
+frozen. At 53% the same cells and macros would need a core of 2,032,676 um2,
+which no die in the slot gives. The derivative's 60% is set by the host's
+slot and is a target of the derivative alone. The floorplan check therefore
+holds each outline to its own utilization within the same tolerance of 3
+percentage points: the L to 53% and the rectangle to 60%.
+
+Pins and port budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+The host's plan puts pixel in (``px_in_*``) and ``px_rst_n`` on the west
+edge, ink out (``ink_out_*``) on the east edge, and AHB-Lite, scan,
+``px_clk``, ``hclk`` and ``hresetn`` on the south edge. Each edge keeps
+revision A's order at a pitch of 3.36 um (interface description, section Pin
+places of the rectangular derivative). The pixel-in pins lie south of the 3D
+column and the ink-out pins north of the split column, so that neither bus
+has to pass a macro. ``px_clk`` lies at x 949.92, below the neck, so that
+the farthest sink is about 1.9 mm of route from the pin, against about
+2.1 mm in the L.
+
+The port budgets are revision B's, so revision B's functional constraints
+serve the derivative as they are:
+
+============================================ ===== ====================== ===========
+Ports                                        Mode  Budget                 Delay (ns)
+============================================ ===== ====================== ===========
+``px_in_*``, ``ink_out_*``                   func  50% of ``px_clk``      3.57
+AHB-Lite, ``hresetn`` included               func  50% of ``hclk``        5.0
+``px_rst_n``, scan ports of chains 0 to 6    func  40% of ``px_clk``      2.856
+scan ports of chain 7                        func  40% of ``hclk``        4.0
+every port                                   shift 50% of 20 ns           10.0
+============================================ ===== ====================== ===========
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data flows west to east: intake and curves from the west pins, the 3D
+lookup, the split lookup, the ink limit and the output registers at the east
+pins. The floorplan keeps the L's topology, with the notch's area turned
+into core. The 3D banks stand in a column against the west and north core
+edges, and the split banks in a column against the east and south core
+edges. Each column holds two facing pairs as in the L, the lower bank of
+each pair mirrored (MX) so that its pins face up into the channel and the
+upper bank in R0. Revision B's ECO bands along the L's inner edges have no
+counterpart, since the derivative has one pin plan.
+
+Every bank's lower edge lies on a row boundary. A bank is 118.78 um tall,
+which is not a whole number of rows, so each 100 um channel opens to
+100.46 um and each 60 um gap between the pairs to 62.66 um. A column is
+therefore 4 x 118.78 + 2 x 100.46 + 62.66 = 738.70 um tall. The 3D column
+ends 2.18 um below the core's north edge, as near as the row grid allows.
+The channels are wider than the L's 80 um, because at 80 um global routing
+left 71 tracks over at channel A's mouth and in the west margin beside 3D
+bank 0, and at 100 um it left 13 (the derivative's run record).
+
+============== =================== ====== ======================================
+Bank           Lower left corner   Orient Column
+============== =================== ====== ======================================
+3D bank 0      (10.08, 321.30)     MX     3D, x 10.08 to 794.56, y 321.30 to
+3D bank 1      (10.08, 540.54)     R0     1,060.00
+3D bank 2      (10.08, 721.98)     MX
+3D bank 3      (10.08, 941.22)     R0
+split bank 0   (1,111.20, 11.34)   MX     split, x 1,111.20 to 1,707.68,
+split bank 1   (1,111.20, 230.58)  R0     y 11.34 to 750.04
+split bank 2   (1,111.20, 412.02)  MX
+split bank 3   (1,111.20, 631.26)  R0
+============== =================== ====== ======================================
+
+A channel is closed at its other end by the core edge, so every macro net
+enters and leaves by the channel's mouth.
+
+======= ===================== ================= ==================================
+Channel Between               y                 Mouth
+======= ===================== ================= ==================================
+A       3D banks 0 and 1      440.08 to 540.54  east, into the neck
+B       3D banks 2 and 3      840.76 to 941.22  east, into the north-east
+C       split banks 0 and 1   130.12 to 230.58  west, into the south-west
+D       split banks 2 and 3   530.80 to 631.26  west, into the neck
+======= ===================== ================= ==================================
+
+Macros keep the L's 10 um halo, rows are cut under the macros and their
+halos, and a soft blockage covers each channel and each gap between the
+pairs. Global placement then stays out of them, while capture flops, ties
+and repair buffers can still be legalized there. As in the L, each capture
+flop is placed beside its ``A_DOUT`` pin before global placement.
+
+The two columns overlap from y 321.30 to 750.04, and the neck lies between
+them. The core's width less both columns is 1,697.76 - 784.48 - 596.48 =
+316.80 um, and the split column's snap to the site grid leaves 0.16 um of it
+at the east edge, so the macros are 316.64 um apart. Inside the halos the
+neck's rows run from x 804.56 to 1,101.20, 296.64 um wide, between y 311.30
+and 760.04. Over a macro only Metal5 carries signals, and it runs east-west,
+so every north-south net between the south-west and the north-east passes
+the neck, as the L's passed its 350 um east strip.
+
+The rows outside the columns, their channels and their halos form three
+regions. Their areas, and the placed area of release 1.3's units that the
+sketch gave each of them (grade 140, revision A with ``eco1``, counted by
+``make unit-areas``), are:
+
+================ ================================ ========== ===========================================
+Region           Place                            Rows (um2) Units of the sketch (um2 placed in 1.3)
+================ ================================ ========== ===========================================
+south-west       x 10.08 to 1,101.20,             327,292    intake, curves and their nodes, loader,
+                 y 11.34 to 311.30                           bilinear blend, ink limit: 297,452 (91%)
+neck             x 804.56 to 1,101.20,            133,114    3D address (E4), split address (E9):
+                 y 311.30 to 760.04                          17,259 (13%)
+north-east       x 804.56 to 1,707.84,            272,917    tetrahedral blend, output registers:
+                 y 760.04 to 1,062.18                        98,549 (36%)
+================ ================================ ========== ===========================================
+
+The capture flops (34,909 um2) stand in the channels, and the clock tree,
+ties and spares (19,980 um2) anywhere. Release 1.3's 468,150 um2 of placed
+cells fill 63.8% of the three regions' 733,323 um2, against about 46% in
+the L. The sketch's south-west is therefore full beyond any density that
+routes, and placement moves the bilinear blend north of the neck and the
+tetrahedral blend south of it. Regions that would hold each blend at its
+channels' mouths can't be made, since a region that holds cells is closed to
+every other cell, the blends' logic, port buffers and clock tree among them
+(the derivative's run record). Only the output registers are held in a box:
+the flops of ``u_flow`` named ``ink_out_*`` and ``second_*`` stand against
+the east core edge in a box 120 um wide that spans the ink-out pins with
+40 um to spare, cut off below at split bank 3's halo (y 760.04 to 956.44).
+
+The nets that cross the neck are counted from the placed netlist by kind
+(``make rect-neck``) and compared with its tracks by layer at the global
+route of the placed database. Besides the curve results north (42 bits),
+the E8 result south to E9 (33 bits), the inks to the output registers, the
+loader's write and read-back nets and the clock, reset, scan and stall nets,
+the neck carries the blends' own nets, since each blend sits on both sides
+of it. At the narrowest cut the vertical layers used 578 of 738 adjusted
+tracks for 1,223 crossing nets.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the L's structure, widths and pitches (section Power grid):
+Metal1 rails, Metal5 straps east-west over the rows and over every macro,
+TopMetal1 straps north-south and TopMetal2 straps east-west, VDDARRAY joined
+to VDD, and no rings. The TopMetal2 straps are the block's supply pins. Over
+the rectangle each of them runs from the west edge to the east edge. No
+TopMetal2 line is wider than 5 um, so the kit's spacing rule for wide
+parallel TopMetal2 lines is met by construction, and the project's own
+script still measures it on the GDS.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries the L's groups of eight spare cells with their ties
+(section Spare cells), 42 groups or more, with every point of the
+standard-cell area within 150 um of a group. The columns, their channels and
+their halos take 56% of the core, so the groups start on a 140 um grid
+rather than the L's 200 um, and every point that still lies more than 140 um
+from a group gets one of its own. Each group costs 11 placed cells against
+the goal of 31,500, which grade 140's 31,277 placed cells of release 1.3 met
+with 223 to spare before the ``eco1`` logic became real cells. No spare is
+used at release, since the netlist carries the ``eco1`` logic. A group that
+holds more two-input gates than the L's is added only if the cell goal still
+holds, and its reason is recorded.
