@@ -4,9 +4,10 @@ Mangerite-CME hand-off notes
 Mangerite-CME comes to you as one flat hardened block, ``mangerite``, in IHP
 SG13G2. Its outline is an L of 2,196.00 x 1,372.56 um, whose northeast notch
 of 1,098.24 x 823.62 um is left free for the halftoner's line buffer, with
-the inner corner at (1,097.76, 548.94). These notes are of release 1.3,
-which ships the metal change ``eco1`` (see Metal revision) on the base layers
-of release 1.2. Release 1.2 comes in two speed grades of the same RTL, pins, outline and macros:
+the inner corner at (1,097.76, 548.94). These notes are of release 1.4,
+which adds a rectangular derivative for a second host (see Rectangular
+derivative) beside the products of release 1.3. Those ship the metal change
+``eco1`` (see Metal revision) on the base layers of release 1.2. Release 1.2 comes in two speed grades of the same RTL, pins, outline and macros:
 grade 140 with ``px_clk`` at 7.14 ns (140 MHz) and grade 160 with ``px_clk``
 at 6.25 ns (160 MHz). The latency is 16 ``px_clk`` cycles from the input
 register to the output register in both grades (17 from transfer to
@@ -567,6 +568,100 @@ database, from 19 groups: 18 NOR2, 12 NAND2, 13 MUX2 and 6 inverters, which
 leaves at least 24 of each two-input kind and 78 inverters free, and every
 buffer and flop. The spares taken, by gate and by group, are listed in
 ``build/<folder>/reports/eco1_spares.rpt`` of each ``eco1`` build.
+
+Rectangular derivative
+----------------------
+
+Release 1.4 adds ``mangerite-rect``, a rectangular derivative for a host
+that keeps the halftoner's line buffer outside the block. It has the
+function of the ``eco1`` databases (INFO reads 0x0000_0111 after reset), at
+grade 140 only, in a plain rectangle of 1,717.92 x 1,073.52 um with its
+origin at the lower left corner. Nothing is cut out of it, and every layer
+up to TopMetal2 is obstructed over the whole outline in its abstract, so
+you cannot route over the block. Its views are in ``views/rect/``, made by
+``make views-rect`` from the layout that ``make rect-gds`` builds, and the
+figures below come from the sign-off run ``mangerite-rect`` and the own
+checks (``make own-checks-rect``) of that layout.
+
+Pins and order
+~~~~~~~~~~~~~~
+
+Pixel in and ``px_rst_n`` lie on the west edge, ink out on the east edge,
+and AHB-Lite, scan, ``px_clk``, ``hclk`` and ``hresetn`` on the south edge,
+3.36 um apart (Metal3 on the west and east edges, Metal2 on the south
+edge). The pin order file ``views/rect/mangerite_rect.pins`` is the one
+place that states each pin's position, and the interface description gives
+the order of each bus along its edge (section Pin places of the rectangular
+derivative). Each pin is drawn against its edge as in the L.
+
+Supply pins and feed
+~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the TopMetal2 straps, 4.8 um wide at a pitch of 75.6 um
+for each net, VDD and VSS alternating 37.8 um apart, as in the L. Every
+strap runs from the west edge to the east edge, and with a stub at each edge
+each net has 42 pin shapes. VDDARRAY joins VDD inside the block. Sign-off
+holds every shape at the ideal supply and read a static drop of 0.10%
+(1.19 mV), so feed every strap along its length from your TopMetal2 grid,
+as for the L.
+
+Clocks
+~~~~~~
+
+============ ================ ============ ==================== ============
+Clock        Corner           Mean (ns)    Range (ns)           Skew (ns)
+============ ================ ============ ==================== ============
+``px_clk``   slow_1p08V_125C  2.242        2.026 to 2.232       0.205
+``px_clk``   typ_1p20V_25C    1.375        1.274 to 1.407       0.133
+``px_clk``   fast_1p32V_m40C  0.893        0.846 to 0.944       0.098
+``hclk``     slow_1p08V_125C  0.501        0.485 to 0.490       0.004
+``hclk``     typ_1p20V_25C    0.314        0.307 to 0.310       0.003
+``hclk``     fast_1p32V_m40C  0.208        0.205 to 0.208       0.003
+============ ================ ============ ==================== ============
+
+The mean is sign-off's ``clock_arrival`` figure, and the range and skew come
+from the clock check, as for the L. ``px_clk`` arrives about 0.5 ns later
+than in grade 140's L, because its tree is built with buffers at most 300 um
+apart (``runs/rect.rst``). Balance your tree against these figures. Each
+SRAM's ``A_CLK`` arrives 0.125 to 0.169 ns ahead of its capture flops at the
+slow corner and 0.052 to 0.070 ns at the fast corner. The block has 3,013
+``px_clk`` registers, the spare flops included, and 97 ``hclk`` registers.
+
+Port timing
+~~~~~~~~~~~
+
+Setup slack at the slow corner and hold slack at the fast corner, in ns, at
+the derivative's budgets (port timing check, ``px_clk`` at 7.14 ns):
+
+=========================== ============ ============ ============
+Ports                       Budget       Setup slack  Hold slack
+=========================== ============ ============ ============
+``px_in_*`` inputs          50% (3.570)  +1.467       +0.198
+``px_in_ready``             50% (3.570)  +2.700       +0.188
+``ink_out_*`` outputs       50% (3.570)  +2.452       +0.191
+``ink_out_ready``           50% (3.570)  +1.326       +0.264
+AHB-Lite inputs             50% (5.000)  +3.309       +0.136
+AHB-Lite outputs            50% (5.000)  +2.280       +0.229
+``px_rst_n``                40% (2.856)  +3.618       false path
+scan ports, chains 0 to 6   40% (2.856)  +1.836       +0.192
+scan ports, chain 7         40% (4.000)  +4.714       +0.155
+=========================== ============ ============ ============
+
+Scan
+~~~~
+
+The eight chains are stitched by location as in the L: chains 0 to 6 on
+``px_clk`` with 424 flops in chain 0 and 423 in each of the others, and
+chain 7 on ``hclk`` with 97 flops, each from ``scan_in[k]`` to
+``scan_out[k]``. The modes are those of the L.
+
+Not checked for the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the items below that hold for every database, the derivative's
+abstract has not been read by a top-level router, its pin order is the
+host's plan as stated and was not checked against a host floorplan, and no
+grade 160 version of it was built.
 
 What was not checked
 --------------------

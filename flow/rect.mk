@@ -60,3 +60,14 @@ test-rect-early: eco1-source rect-place
 rect-worst-paths:
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_RUN=$(SIGNOFF_OUT)/$(RECT_RUN) RECORD=runs/worst-paths-rect.rst \
 		PATHS_DEF=$(RECT)/final/$(DESIGN).def PATHS_SDC_func=$(RECT_SDC) PATHS_COMMAND="make rect-worst-paths"
+
+# Pictures of the derivative
+# The layout picture is drawn from the routed DEF, and the congestion map from
+# the global route of the clock tree database, the first global route of the
+# chosen floorplan.
+.PHONY: rect-pictures
+rect-pictures:
+	$(rect_make) picture PICTURE_PNG=doc/layout-rect.png
+	$(MAKE) --no-print-directory rect-judge JUDGE_DB=$(RECT)/4_cts.odb
+	cp $(RECT)/reports/judge_4_cts.png doc/congestion-rect.png
+	@echo "rect-pictures: doc/layout-rect.png and doc/congestion-rect.png"

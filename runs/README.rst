@@ -152,11 +152,30 @@ run and is written by ``signoff run --record``.
      - 0
      - 468,150 (140), 475,520 (160)
      - 31,277 (140), 32,245 (160)
+   * - `rect <rect.rst>`_ (rectangular derivative, floorplan 1, the sketch)
+     - routed, sign-off FAIL on the record only
+     - +0.586
+     - 0
+     - +0.046
+     - 71 (global route after the tree)
+     - 0
+     - 469,650
+     - 31,108
+   * - `rect <rect.rst>`_ (floorplan 3, 100 um channels, tree at 300 um)
+     - routed, SIGNOFF PASS in the whole run
+     - +0.448
+     - 0
+     - +0.059
+     - 18 (global route after the tree)
+     - 0
+     - 469,950
+     - 31,188
 
 Other records: `router-markers <router-markers.rst>`_ (the router's markers at
 the ink-out pins), `power-window <power-window.rst>`_ (power over the
 streaming window), `worst-paths-reva <worst-paths-reva.rst>`_ and
 `worst-paths-reva-160 <worst-paths-reva-160.rst>`_ (the ten worst paths of
-each mode of either grade, generated) and `drc-extra <drc-extra.rst>`_ (the
+each mode of either grade, generated), `worst-paths-rect <worst-paths-rect.rst>`_
+(those of the rectangular derivative) and `drc-extra <drc-extra.rst>`_ (the
 kit's extra rule decks on every released base layout; those of the ``eco1``
 layouts are in `eco1 <eco1.rst>`_).
