@@ -679,9 +679,12 @@ The derivative carries the L's groups of eight spare cells with their ties
 standard-cell area within 150 um of a group. The columns, their channels and
 their halos take 56% of the core, so the groups start on a 140 um grid
 rather than the L's 200 um, and every point that still lies more than 140 um
-from a group gets one of its own. Each group costs 11 placed cells against
-the goal of 31,500, which grade 140's 31,277 placed cells of release 1.3 met
-with 223 to spare before the ``eco1`` logic became real cells. No spare is
-used at release, since the netlist carries the ``eco1`` logic. A group that
-holds more two-input gates than the L's is added only if the cell goal still
-holds, and its reason is recorded.
+from a group gets one of its own. The layout has 51 groups, 561 spare and
+tie cells, and every point of the standard-cell area lies within 133.6 um of
+a group (placement check). No spare is used at release, since the netlist
+carries the ``eco1`` logic, so the derivative has 51 free gates of each
+two-input kind (NOR2, NAND2, MUX2), against the 24 NOR2 and 29 MUX2 that the
+L's databases keep after ``eco1``. No group carries more two-input gates
+than the L's, since the 51 free of each kind already exceed what the L
+offered before ``eco1`` (42), and the cell goal keeps 312 cells of headroom
+(31,188 placed against 31,500).
