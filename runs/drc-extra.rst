@@ -18,6 +18,7 @@ A, 1.2, grade 140 ``d8a63ed4...`` (commit 392bb78) build/signoff/drc-extra-reva 
 B, 1.2, grade 140 ``5f56e3de...`` (commit 392bb78) build/signoff/drc-extra-revb     PASS, 3 of 3 items, 1190 s
 A, 1.2, grade 160 ``1d8e62e6...`` (commit 392bb78) build/signoff/drc-extra-160-reva PASS, 3 of 3 items, 1141 s
 B, 1.2, grade 160 ``3faf6c45...`` (commit 392bb78) build/signoff/drc-extra-160-revb PASS, 3 of 3 items, 1206 s
+rect, 1.4         ``95bfb0b5...`` (commit 73ffbc7) build/signoff/drc-extra-rect     PASS, 3 of 3 items, 1844 s
 ================= ================================ ================================ ==========================
 
 From the revision A run::
@@ -32,7 +33,10 @@ Release 1.1 changed both layouts, so both revisions ran again on the GDS of
 the whole runs in ``runs/recovery-1.1.rst``. Release 1.2 changed grade 140's
 layouts and added grade 160's, so all four ran on the GDS of the whole runs
 in ``runs/speed-grade-160.rst``, two at a time at three threads each.
+Release 1.4 added the rectangular derivative, whose GDS of the whole run in
+``runs/rect.rst`` ran once (``make drc-extra-rect``), at two threads beside
+other runs.
 
-Every marker database of all eight runs (front end, back end, wells and the
+Every marker database of all nine runs (front end, back end, wells and the
 six extra decks) holds no item, so no rule broke and none is listed. The kit's
 macros are black boxes there, and density was not checked.

@@ -292,6 +292,12 @@ map of the first global route of the layout taken in
 ``doc/congestion-rect.png`` (``make rect-pictures``). All twelve own checks
 passed (``make own-checks-rect``).
 
+A clean clone of commit 73ffbc7 rebuilt the derivative with ``make -j 3
+signoff THREADS=6`` to the same DEF (SHA-256 ``bbb3348e...``) and GDS
+(``95bfb0b5...``) as the working tree had at 6 and at 8 threads, and its
+whole run ended in SIGNOFF PASS with 31 checks and its twelve own checks
+passed. The kit's extra-rule DRC passed on that GDS (``runs/drc-extra.rst``).
+
 What was not run: floorplans other than these three, a timing-driven
 placement, and any pin plan other than the one in the plan. The tree's
 skew was seen to move with small changes of placement, and the bound of
