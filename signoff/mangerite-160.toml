@@ -30,3 +30,11 @@ reva_eco1_views = "views/reva-160-eco1"
 revb_eco1_views = "views/revb-160-eco1"
 reva_eco1_views_built = "build/views/reva-160-eco1"
 revb_eco1_views_built = "build/views/revb-160-eco1"
+
+# Setup goal of the grade
+# The four grade 160 layouts meet 6.25 ns by +0.120 ns at the slow corner.
+# The goal holds them near that figure, so that a loss of more than 20 ps
+# fails the goal long before the slack itself reaches zero.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
