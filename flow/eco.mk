@@ -58,13 +58,24 @@ check-floorplan-revb: $(REVB_FINAL)/$(DESIGN).def $(REVB_FROM)/scan_chains.txt
 		--pins $(REVB_PINS) --chains $(REVB_FROM)/scan_chains.txt --lef $(LAYOUT_LEFS) --routed \
 		--band-cells $$(cat $(REVB)/reports/eco_band_cells.txt)
 
+# Final parasitics of revision B
+# The final layout is extracted as revision A's is by its clock check. The
+# ECO stage's own extraction stays in final/, since eco1 on revision B starts
+# from it.
+REVB_EXTRACTED := $(REVB)/extracted/$(DESIGN).spef
+$(REVB_EXTRACTED): $(REVB_FINAL)/$(DESIGN).def $(FLOW_DIR)/extract.tcl
+	@mkdir -p $(@D) $(REVB)/logs
+	DEF=$< SPEF=$@ openroad -no_init -exit $(FLOW_DIR)/extract.tcl > $(REVB)/logs/extract.log 2>&1 \
+		|| { tail -10 $(REVB)/logs/extract.log; exit 1; }
+	@grep "^extract:" $(REVB)/logs/extract.log
+
 # Port timing of revision B against the budgets of both revisions
 # Revision B's own budget is the one that must be met.
-port-timing-revb: $(REVB)/5_route.odb $(REVB_FINAL)/$(DESIGN).spef $(LAYOUT_CONSTRAINTS) \
+port-timing-revb: $(REVB)/5_route.odb $(REVB_EXTRACTED) $(LAYOUT_CONSTRAINTS) \
 		$(FLOW_DIR)/setup.tcl $(FLOW_DIR)/port_timing.tcl
 	@mkdir -p $(REVB)/logs
 	OUT_DIR=$(REVB) SDC=$(LAYOUT_SDC) REVB_SDC=$(REVB_FUNC_SDC) PORT_REVISION=B \
-		TIMING_DB=$(REVB)/5_route.odb TIMING_SPEF=$(REVB_FINAL)/$(DESIGN).spef \
+		TIMING_DB=$(REVB)/5_route.odb TIMING_SPEF=$(REVB_EXTRACTED) \
 		$(PNR_RUN) $(FLOW_DIR)/port_timing.tcl > $(REVB)/logs/port_timing.log 2>&1 \
 		|| { grep "^port_timing:" $(REVB)/logs/port_timing.log; tail -5 $(REVB)/logs/port_timing.log; exit 1; }
 	@grep "^port_timing:" $(REVB)/logs/port_timing.log
