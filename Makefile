@@ -75,6 +75,7 @@ include flow/rect_checks.mk
 include flow/rect_judge.mk
 include flow/pictures.mk
 include flow/slew.mk
+include flow/trial.mk
 
 # Continuous integration
 # The function checks of both grades, the flow through placement with its own checks, the
