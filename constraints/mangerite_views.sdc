@@ -1,14 +1,14 @@
 # Mangerite view constraints
 
 if {![info exists ::views_block_sdc]} {
-    error "set ::views_block_sdc to the revision's functional constraints before reading this file"
+    error "set ::views_block_sdc to the constraints of the model's mode before reading this file"
 }
 
-# Read the revision's constraints without the boundary drive
+# Read the mode's constraints without the boundary drive
 # The timing model counts an input's driving cell into every arc from that
 # input, and the top adds its own driver again. The set_driving_cell lines are
-# therefore passed over while the revision's file is read, and the command is
-# put back afterwards.
+# therefore passed over while the mode's file is read (the revision's
+# functional file or the shift file), and the command is put back afterwards.
 rename set_driving_cell ::views_set_driving_cell
 proc set_driving_cell {args} { incr ::views_skipped_drivers }
 set ::views_skipped_drivers 0

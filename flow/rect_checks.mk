@@ -29,6 +29,8 @@ own-checks-rect:
 	@$(call own_check,check-xprop-rect)
 	@$(call own_check,check-lef-rect)
 	@$(call own_check,check-views-constraints-rect)
+	@$(call own_check,check-views-models-rect)
+	@$(call own_check,route-trial-rect)
 	@$(call own_check,slew-classes-rect)
 	@$(call own_check,tie-wires-rect)
 	@$(call own_check,check-equivalence-rect)

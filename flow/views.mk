@@ -31,10 +31,17 @@ STA_RUN := sta -no_init -exit
 # corners' SPEF files are extracted alike.
 VIEWS_RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 VIEWS_SCRIPTS := flow/views.mk $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_lef.tcl $(FLOW_DIR)/views_corner.tcl \
-	$(FLOW_DIR)/views_arrival.tcl constraints/$(DESIGN)_views.sdc scripts/check_lef_notch.py $(FLOW_DIR)/setup.tcl
+	$(FLOW_DIR)/views_arrival.tcl $(FLOW_DIR)/views_shift.tcl constraints/$(DESIGN)_views.sdc scripts/check_lef_notch.py \
+	$(FLOW_DIR)/setup.tcl
 NOTCH_CHECK = python3 scripts/check_lef_notch.py --settings $(FLOW_DIR)/setup.tcl --macro $(DESIGN)
 # A derivative names its own abstract check (VIEWS_LEF_CHECK_<revision>) and
 # more inputs of its views, such as its settings file (VIEWS_INPUTS_<revision>).
+
+# Shipped databases
+# Only these folders get scan shift models and the model check. The grade 160
+# eco1 folders share the revision names with grade 140.
+VIEWS_SHIPPED := reva-eco1 revb-eco1 rect
+MODEL_HOST := $(DESIGN)_host
 
 .PHONY: views check-lef-notch check-views-constraints
 views: $(addprefix views-,$(VIEW_REVISIONS))
@@ -62,14 +69,17 @@ $(1)_sources := $(3)/5_route.odb $(addprefix $(3)/final/$$(DESIGN).,def v gds)
 $(1)_lef_check = $$(or $$(VIEWS_LEF_CHECK_$(1)),$$(NOTCH_CHECK))
 $(1)_large := $(addprefix $(2)/$$(DESIGN).,gds def v) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef)
 $(1)_libs := $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).lib)
-$(1)_small := $(2)/$$(DESIGN).lef $$($(1)_libs) $$($(1)_block_sdcs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256
+$(1)_shipped := $$(filter $(1),$$(VIEWS_SHIPPED))
+$(1)_shift_libs := $$(if $$($(1)_shipped),$$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_shift_$$(corner).lib))
+$(1)_small := $(2)/$$(DESIGN).lef $$($(1)_libs) $$($(1)_shift_libs) $$($(1)_block_sdcs) $(2)/$$(notdir $$($(1)_pins)) \
+	$(2)/MANIFEST.sha256
 
 .PHONY: views-$(1) check-lef-notch-$(1) check-lef-notch-fault-$(1)
 .PHONY: check-views-constraints-$(1) check-views-constraints-fault-$(1)
 views-$(1): $$($(1)_small)
 	rm -rf $(5)
 	@mkdir -p $(5)/constraints
-	cp $(2)/$$(DESIGN).lef $$($(1)_libs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256 $(5)/
+	cp $(2)/$$(DESIGN).lef $$($(1)_libs) $$($(1)_shift_libs) $(2)/$$(notdir $$($(1)_pins)) $(2)/MANIFEST.sha256 $(5)/
 	cp $$($(1)_block_sdcs) $(5)/constraints/
 	@echo "views-$(1): small views copied to $(5), large views in $(2)"
 
@@ -85,8 +95,11 @@ $(2)/inputs.md5: FORCE
 $(2)/$$(DESIGN).%: $(2)/inputs.md5
 	cp $(3)/final/$$(DESIGN).$$* $$@
 
-# SPEF, timing model and clock arrivals of each corner, each in a session of its own
-$$($(1)_libs) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef) $$($(1)_arrivals) &: $(2)/inputs.md5
+# SPEF, timing models and clock arrivals of each corner, each in a session of its own
+# A shipped folder's shift model reads the SPEF that the corner's functional
+# session has just written.
+$$($(1)_libs) $$($(1)_shift_libs) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef) $$($(1)_arrivals) &: \
+		$(2)/inputs.md5
 	@mkdir -p $(2)/arrival
 	@for corner in $$(VIEW_CORNERS); do \
 		echo "views-$(1): timing views at $$$$corner, $$(THREADS) threads"; \
@@ -103,6 +116,14 @@ $$($(1)_libs) $$(foreach corner,$$(VIEW_CORNERS),$(2)/$$(DESIGN)_$$(corner).spef
 				$$(PNR_RUN) $$(FLOW_DIR)/views_arrival.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
 			grep "^views_arrival:" $$$$log; \
 		done; \
+		if [ -n "$$($(1)_shipped)" ]; then \
+			echo "views-$(1): shift timing model at $$$$corner, $$(THREADS) threads"; \
+			VIEWS_REV=$(1) VIEWS_CORNER=$$$$corner VIEWS_DB=$(3)/5_route.odb VIEWS_SPEF=$(2)/$$(DESIGN)_$$$$corner.spef \
+			VIEWS_MODE_SDC=$$(VIEWS_SHIFT_SDC) VIEWS_MODEL=$(2)/$$(DESIGN)_shift_$$$$corner.lib \
+				$$(PNR_RUN) $$(FLOW_DIR)/views_shift.tcl > $(2)/views_shift_$$$$corner.log 2>&1 \
+				|| { tail -20 $(2)/views_shift_$$$$corner.log; exit 1; }; \
+			grep "^views_shift:" $(2)/views_shift_$$$$corner.log; \
+		fi; \
 	done
 
 # Abstract with the notch free on every layer, or of the whole rectangle
@@ -207,6 +228,82 @@ check-views-constraints-fault-$(1):
 	@grep -q "port slacks differ from the project's" $(2)/faults/wrong_arrival.log \
 		|| { echo "check-views-constraints-fault-$(1): the wrong figure is not reported"; exit 1; }
 	@echo "check-views-constraints-fault-$(1): the check failed on the wrong arrival figure, as it must"
+
+# Port slack of each timing model against the project's
+# Each model of a shipped folder is timed alone in a layout session, as one
+# instance in a host netlist with ports of the same names, with the corner's
+# cells and the mode's block constraints as they are. Their derates, clock
+# uncertainty and boundary drive stay, the drive of the clock ports too,
+# because the model's clock-to-output arcs carry no derate and no arc carries
+# the uncertainty or the clock drive. The tables are compared with those that
+# check-views-constraints-$(1) writes, which is run first where one is
+# missing. MODEL_DIR checks other models.
+ifneq ($$($(1)_shipped),)
+$(1)_models = $$(or $$(MODEL_DIR),$(2))
+$(1)_models_check = $$(or $$(MODEL_CHECK_DIR),$(2)/models_check)
+.PHONY: check-views-models-$(1) check-views-models-fault-$(1) views-wrong-shift-model-$(1)
+check-views-models-$(1):
+	@(for mode in $$(VIEWS_MODES); do for corner in $$(VIEW_CORNERS); do \
+		test -f $$($(1)_check_dir)/$$$${mode}_$$$${corner}_project.txt || exit 1; done; done) \
+		|| $$(MAKE) --no-print-directory check-views-constraints-$(1)
+	@rm -rf $$($(1)_models_check)
+	@mkdir -p $$($(1)_models_check)
+	@for mode in $$(VIEWS_MODES); do \
+		for corner in $$(VIEW_CORNERS); do \
+			case $$$$mode in func) name=$$(DESIGN)_$$$$corner;; *) name=$$(DESIGN)_$$$${mode}_$$$$corner;; esac; \
+			model=$$($(1)_models)/$$$$name.lib; host=$$($(1)_models_check)/host_$$$${mode}_$$$$corner.v; \
+			sdc=$$($(1)_check_sdcs)/$$(DESIGN)_$(4)_$$$${mode}_block.sdc; \
+			table=$$($(1)_models_check)/$$$${mode}_$$$${corner}_model.txt; choose=; \
+			if [ $$$$corner != $$(VIEWS_DEFAULT_CORNER) ]; then choose=$$$$corner; fi; \
+			test -f $$$$model || { echo "check-views-models-$(1): no $$$$model, make views-$(1) first"; exit 1; }; \
+			project=$$($(1)_check_dir)/$$$${mode}_$$$${corner}_project.txt; \
+			test -f $$$$project || { echo "check-views-models-$(1): no $$$$project, make check-views-constraints-$(1) first"; exit 1; }; \
+			echo "check-views-models-$(1): $$$$model with $$$$sdc$$$${choose:+ for $$$$choose}"; \
+			python3 scripts/model_wrapper.py $$$$model --cell $$(DESIGN) --top $$(MODEL_HOST) --output $$$$host || exit 1; \
+			VIEWS_CORNER=$$$$corner CHECK_MODEL=$$$$model CHECK_HOST=$$$$host CHECK_SDC=$$$$sdc CHECK_TABLE=$$$$table \
+			CHECK_LEF=$(2)/$$(DESIGN).lef CHECK_BLOCK_CORNER=$$$$choose CHECK_LABEL="$(1)$$(GRADE_SUFFIX) $$$$mode $$$$corner" \
+				$$(PNR_RUN) $$(FLOW_DIR)/views_model_check.tcl > $$$${table%.txt}.log 2>&1 \
+				|| { tail -20 $$$${table%.txt}.log; exit 1; }; \
+			if grep -iE "^(\[)?(warning|error)" $$$${table%.txt}.log; then \
+				echo "check-views-models-$(1): $$$$model does not read cleanly"; exit 1; fi; \
+			grep "^check_views_models:" $$$${table%.txt}.log; \
+		done; \
+	done
+	python3 scripts/compare_model_slack.py --models $$($(1)_models_check) --project $$($(1)_check_dir) \
+		$$(foreach mode,$$(VIEWS_MODES),--sdc $$(mode)=$$($(1)_check_sdcs)/$$(DESIGN)_$(4)_$$(mode)_block.sdc) \
+		--revision $(1)$$(GRADE_SUFFIX) --modes $$(VIEWS_MODES) --corners $$(VIEW_CORNERS)
+
+# Shift model of the default corner from the functional constraints, into WRONG_MODEL_DIR
+views-wrong-shift-model-$(1):
+	@mkdir -p $$(WRONG_MODEL_DIR)
+	VIEWS_REV=$(1) VIEWS_CORNER=$$(VIEWS_DEFAULT_CORNER) VIEWS_DB=$(3)/5_route.odb \
+	VIEWS_SPEF=$(2)/$$(DESIGN)_$$(VIEWS_DEFAULT_CORNER).spef VIEWS_MODE_SDC=$$(VIEWS_FUNC_SDC_$(4)) \
+	VIEWS_MODEL=$$(WRONG_MODEL_DIR)/$$(DESIGN)_shift_$$(VIEWS_DEFAULT_CORNER).lib \
+		$$(PNR_RUN) $$(FLOW_DIR)/views_shift.tcl > $$(WRONG_MODEL_DIR)/wrong_shift_model.log 2>&1 \
+		|| { tail -20 $$(WRONG_MODEL_DIR)/wrong_shift_model.log; exit 1; }
+	@grep "^views_shift:" $$(WRONG_MODEL_DIR)/wrong_shift_model.log
+
+# The check must fail on a copy of the models whose slow shift model was written in functional mode
+# In functional mode px_rst_n is bounded without a hold check, and only scan
+# shift times its hold, so the wrong model has no hold arc on it.
+check-views-models-fault-$(1):
+	@rm -rf $(2)/faults/models $(2)/faults/models_check
+	@mkdir -p $(2)/faults/models
+	cp $$($(1)_libs) $$($(1)_shift_libs) $(2)/faults/models/
+	$$(MAKE) --no-print-directory views-wrong-shift-model-$(1) WRONG_MODEL_DIR=$(2)/faults/models
+	@if $$(MAKE) --no-print-directory check-views-models-$(1) MODEL_DIR=$(2)/faults/models \
+			MODEL_CHECK_DIR=$(2)/faults/models_check > $(2)/faults/wrong_mode_model.log 2>&1; then \
+		cat $(2)/faults/wrong_mode_model.log; \
+		echo "check-views-models-fault-$(1): the check passed a shift model of the wrong mode"; exit 1; fi
+	@grep "check_views_models: FAIL" $(2)/faults/wrong_mode_model.log | tail -8
+	@grep -q "FAIL $(1)$$(GRADE_SUFFIX) shift $$(VIEWS_DEFAULT_CORNER) px_rst_n hold: no path in the model" \
+		$(2)/faults/wrong_mode_model.log \
+		|| { echo "check-views-models-fault-$(1): the missing shift hold of px_rst_n is not reported"; exit 1; }
+	@if grep "check_views_models: FAIL" $(2)/faults/wrong_mode_model.log \
+			| grep -v -e "FAIL $(1)$$(GRADE_SUFFIX) shift $$(VIEWS_DEFAULT_CORNER)" -e "FAIL $(1)$$(GRADE_SUFFIX): "; then \
+		echo "check-views-models-fault-$(1): the check failed on a model that was not planted"; exit 1; fi
+	@echo "check-views-models-fault-$(1): the check failed on the shift model of the wrong mode, as it must"
+endif
 endef
 
 $(foreach revision,reva revb,$(eval $(call views_rules,$(revision),$(VIEWS_DIR)/$(revision)$(GRADE_SUFFIX),$(or $(VIEWS_SOURCE),$(VIEWS_SOURCE_$(revision))),$(revision),views/$(revision)$(GRADE_SUFFIX))))

@@ -88,6 +88,23 @@ needs = ["$build/5_route.odb",
     "$views_built/constraints/mangerite_rect_shift_block.sdc"]
 release = true
 
+# Timing models of the derivative against the project's port timing
+# The copy's slow shift model is written again from revision B's functional
+# constraints, which bound px_rst_n without a hold check, so the model has no
+# hold arc where scan shift times one. The check times the routed database
+# first where the copy has no project tables.
+[[fault]]
+name = "views_models_wrong_mode"
+build = "make views-wrong-shift-model-rect WRONG_MODEL_DIR=$views_built THREADS=2 -o $build/5_route.odb -o $views_built/mangerite_slow_1p08V_125C.spef"
+command = "make check-views-models-rect THREADS=2 -o $build/5_route.odb -o $views_built/mangerite_slow_1p08V_125C.lib -o $views_built/mangerite_typ_1p20V_25C.lib -o $views_built/mangerite_fast_1p32V_m40C.lib -o $views_built/mangerite_shift_slow_1p08V_125C.lib -o $views_built/mangerite_shift_typ_1p20V_25C.lib -o $views_built/mangerite_shift_fast_1p32V_m40C.lib -o $views_built/constraints/mangerite_rect_func_block.sdc -o $views_built/constraints/mangerite_rect_shift_block.sdc -o $views_built/mangerite.v -o $views_built/mangerite_slow_1p08V_125C.spef -o $views_built/mangerite_typ_1p20V_25C.spef -o $views_built/mangerite_fast_1p32V_m40C.spef"
+says = "px_rst_n hold: no path in the model"
+needs = ["$build/5_route.odb",
+    "$views_built/mangerite.v",
+    "$views_built/mangerite_slow_1p08V_125C.spef",
+    "$views_built/mangerite_typ_1p20V_25C.spef",
+    "$views_built/mangerite_fast_1p32V_m40C.spef"]
+release = true
+
 # Equivalence of the routed netlist with the patched RTL
 # The copy's patched ink limit is put back to the base one, so the proof
 # must fail. The hints of the patched synthesis are named, since the fault's

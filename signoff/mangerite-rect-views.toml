@@ -16,6 +16,18 @@ committed = "$views/mangerite_fast_1p32V_m40C.lib"
 built = "$views_built/mangerite_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
+committed = "$views/mangerite_shift_slow_1p08V_125C.lib"
+built = "$views_built/mangerite_shift_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "$views/mangerite_shift_typ_1p20V_25C.lib"
+built = "$views_built/mangerite_shift_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "$views/mangerite_shift_fast_1p32V_m40C.lib"
+built = "$views_built/mangerite_shift_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
 committed = "$views/constraints/mangerite_rect_func_block.sdc"
 built = "$views_built/constraints/mangerite_rect_func_block.sdc"
 

@@ -34,6 +34,18 @@ committed = "$reva_eco1_views/mangerite_fast_1p32V_m40C.lib"
 built = "$reva_eco1_views_built/mangerite_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
+committed = "$reva_eco1_views/mangerite_shift_slow_1p08V_125C.lib"
+built = "$reva_eco1_views_built/mangerite_shift_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "$reva_eco1_views/mangerite_shift_typ_1p20V_25C.lib"
+built = "$reva_eco1_views_built/mangerite_shift_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "$reva_eco1_views/mangerite_shift_fast_1p32V_m40C.lib"
+built = "$reva_eco1_views_built/mangerite_shift_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
 committed = "$reva_eco1_views/constraints/mangerite_reva_func_block.sdc"
 built = "$reva_eco1_views_built/constraints/mangerite_reva_func_block.sdc"
 

@@ -45,6 +45,18 @@ committed = "$revb_eco1_views/mangerite_fast_1p32V_m40C.lib"
 built = "$revb_eco1_views_built/mangerite_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
+committed = "$revb_eco1_views/mangerite_shift_slow_1p08V_125C.lib"
+built = "$revb_eco1_views_built/mangerite_shift_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "$revb_eco1_views/mangerite_shift_typ_1p20V_25C.lib"
+built = "$revb_eco1_views_built/mangerite_shift_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "$revb_eco1_views/mangerite_shift_fast_1p32V_m40C.lib"
+built = "$revb_eco1_views_built/mangerite_shift_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
 committed = "$revb_eco1_views/constraints/mangerite_revb_func_block.sdc"
 built = "$revb_eco1_views_built/constraints/mangerite_revb_func_block.sdc"
 
