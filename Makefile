@@ -75,6 +75,8 @@ include flow/rect_checks.mk
 include flow/rect_judge.mk
 include flow/pictures.mk
 include flow/slew.mk
+include tools/power.mk
+include flow/power.mk
 include flow/trial.mk
 
 # Continuous integration
