@@ -590,3 +590,95 @@ last column names the runs that cover each case, on the layout that
        62.32% on the rectangle against 60), and ``make
        check-floorplan-rect-fault``, which fails an overfilled rectangle at
        67.41%
+
+Review of release 1.4
+---------------------
+
+The cases J1 to J5 and J6 are findings of the review of release 1.4, read
+as a chip integrator reads it: the README first and then the views. The
+sixth finding had no number in the review and is listed here as J6. None of
+them changed a database: the nine layouts rebuild with the digests of
+releases 1.2 to 1.4. The integration record gives the reports and the
+figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - low
+     - The README was 623 lines with six pictures, the whole release
+       history and the weakness list, where the hand-off asks for a short
+       README that opens with the design, one small picture and a targets
+       table.
+     - The README gives the design, one picture, a targets table with a
+       column for each shipped product and its run, the status in a few
+       lines, the commit of its figures, and how to build, sign off and make
+       the views. The release history with every release's digests and
+       clean-clone results moved to ``doc/releases.rst``, the known
+       weaknesses, unabridged, to ``doc/handoff.rst`` (section Open items),
+       and the testbench's runs to ``doc/plan.rst`` (section Testbench).
+     - ``make test-docs``, which parses every document and its tables
+   * - J2
+     - medium
+     - The hand-off timing models were of functional mode only, so a top
+       that times scan shift at 50 MHz had no model of the block in that
+       mode. The models had also never been compared with the block's own
+       timing, only with their committed copies.
+     - Each of the five shipped view folders holds a shift model at each
+       corner, written in a session of its own from the shift constraints
+       and the parasitics of that corner's functional model, and held by
+       ``[[rebuilt]]``. ``make check-views-models-<folder>`` times every
+       model, functional and shift, under its mode's block constraints and
+       compares each port with the flat port timing.
+     - ``make check-views-models-<folder>`` (an own check of each shipped
+       database), ``make check-views-models-fault-<folder>`` and the fault
+       ``views_models_wrong_mode`` of ``mangerite-rect``, the rebuilt check
+       of the five runs
+   * - J3
+     - medium
+     - No abstract had been read by a router, and the L's ink-out pins on
+       the notch's inner edges are where an abstract is most likely to be
+       unusable. The derivative's pin order was untried too.
+     - ``make route-trial`` places each shipped abstract in a host with
+       free margin, gives every signal pin a net to a host pin on the side
+       from which the host plan reaches it and routes on Metal1 to Metal5.
+       Every pin of all five outlines is reached, the router reports no
+       marker and no wire enters the obstruction.
+     - ``make route-trial`` (an own check of each shipped database) and
+       ``make route-trial-fault``, which fails on a pin buried in the
+       obstruction
+   * - J4
+     - low
+     - Grade 160 had no setup goal of its own (+0.120 ns measured), so a
+       later loss of a tenth of a nanosecond would show only when the slack
+       reached zero.
+     - Grade 160's configuration sets a setup goal of +0.10 ns at the slow
+       corner, with its reason.
+     - the goals check of the four grade 160 runs
+   * - J5
+     - low
+     - Base revision B's own port timing read its ECO stage's parasitics,
+       not a final extraction like revision A's and ``eco1``'s.
+     - ``make port-timing-revb`` extracts the final DEF with the clock
+       check's extractor and rules and times the ports on it. Every group
+       moved by 30 ps or less and still meets revision B's budgets.
+     - ``make port-timing-revb`` in both grades, before and after, in the
+       integration record
+   * - J6
+     - medium
+     - The integrator's power budget had no figure for scan shift, and the
+       static IR drop had been judged at one activity only.
+     - ``make power-sheet`` gives each shipped database's power over the
+       streaming window and in scan shift (random fill and 0101) at the three
+       corners by group, leakage, and the static IR drop of each rail from
+       the same activities. ``make check-ir-shift-<folder>`` holds the drop
+       in shift at the worse activity to 3%.
+     - ``make check-ir-shift-<folder>`` (an own check of each shipped
+       database), ``make power-sheet-fault`` and ``make
+       check-ir-shift-fault``

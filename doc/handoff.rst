@@ -4,9 +4,11 @@ Mangerite-CME hand-off notes
 Mangerite-CME comes to you as one flat hardened block, ``mangerite``, in IHP
 SG13G2. Its outline is an L of 2,196.00 x 1,372.56 um, whose northeast notch
 of 1,098.24 x 823.62 um is left free for the halftoner's line buffer, with
-the inner corner at (1,097.76, 548.94). These notes are of release 1.4,
-which adds a rectangular derivative for a second host (see Rectangular
-derivative) beside the products of release 1.3. Those ship the metal change
+the inner corner at (1,097.76, 548.94). These notes are of release 1.5,
+which adds shift-mode timing models, a power sheet and a route trial of the
+abstracts to the five shipped databases of release 1.4: the rectangular
+derivative for a second host (see Rectangular derivative) and the products
+of release 1.3. Those ship the metal change
 ``eco1`` (see Metal revision) on the base layers of release 1.2. Release 1.2 comes in two speed grades of the same RTL, pins, outline and macros:
 grade 140 with ``px_clk`` at 7.14 ns (140 MHz) and grade 160 with ``px_clk``
 at 6.25 ns (160 MHz). The latency is 16 ``px_clk`` cycles from the input
@@ -70,6 +72,8 @@ File                               Folder                 Contents
 ``mangerite_slow_1p08V_125C.lib``  ``views/<revision>/``  timing model, slow corner
 ``mangerite_typ_1p20V_25C.lib``    ``views/<revision>/``  timing model, typical corner
 ``mangerite_fast_1p32V_m40C.lib``  ``views/<revision>/``  timing model, fast corner
+``mangerite_shift_<corner>.lib``   ``views/<revision>/``  scan shift timing model of the corner, in
+                                                          the shipped folders only
 ``constraints/``                   ``views/<revision>/``  block constraints of each mode, which
                                                           read on their own
 ``mangerite_<revision>.pins``      ``views/<revision>/``  pin order
@@ -91,6 +95,29 @@ The abstract's ``SIZE`` is the bounding rectangle, and the L is given by two
 above it. Every layer up to TopMetal2 is obstructed over the L, so you cannot
 route over the block, and the notch is free on every layer. The GDS boundary
 (189/4) is the L as well, and the GDS has no shape in the notch.
+
+Each shipped abstract has been routed in a host of its own
+(``views/reva-eco1``, ``views/revb-eco1``, ``views/reva-160-eco1``,
+``views/revb-160-eco1`` and ``views/rect``). The host
+leaves 80.64 um free round the block and reaches every signal pin from the
+side of its interface: pixel in from the west, AHB-Lite, scan, resets and
+clocks from the south, and ink out from the east through the notch
+(revision A), from the north through the notch (revision B) or from the east
+(``rect``). Routed on Metal1 to Metal5, every one of the 204 pins was reached
+in each outline, the router's DRC report held no marker and no wire entered
+the obstruction. Each net met its pin straight on, on the pin's own layer and
+track. ``doc/trial-reva-eco1.png`` and ``doc/trial-revb-eco1.png`` show the
+trial's wires on the ink-out pins at the notch's inner corner. To repeat the
+trial, run ``make route-trial``, and see the integration record
+(``runs/integration.rst``, section Route trial of the abstracts) for the
+rules and figures.
+
+Some inputs reach the antenna limit on a long run of one layer. In the
+trial the router put a jump to Metal4 beside ``ink_out_ready`` (a run of
+about 1,180 um on Metal3 in revision A) and beside three ``px_in_data`` pins
+of ``rect`` with only 80 um of Metal3, so let your router repair antennas
+with the LEF's figures. ``htrans[0]`` is unused inside the block and has no
+gate area in the LEF.
 
 Pins
 ----
@@ -253,8 +280,10 @@ delay of every port is 0, so you must hold each input until that arrival,
 and the hold column is the block's margin beyond it. The figures come from
 the port timing check (``build/<folder>/reports/port_timing.rpt``, ``make
 port-timing`` and ``make port-timing-revb``, with ``GRADE=160`` for grade
-160), which times the routed layout with its own extraction at nominal RC,
-setup at the slow corner and hold at the fast corner. Each row gives the
+160), which times the routed layout on its final extraction by the open
+extractor at nominal RC, setup at the slow corner and hold at the fast
+corner. Revision B's tables are on that extraction since release 1.5, and
+before it read the ECO stage's own parasitics (``runs/integration.rst``). Each row gives the
 worst port of its group, and each table is of the layout of its revision and
 grade.
 
@@ -302,16 +331,16 @@ Revision B gives the pixel ports 50% and keeps the AHB ports at 50%. Grade
 Port group            Dir  Budget     Worst setup slack      Worst hold slack
                            (ns)       (ns)                   (ns)
 ===================== ==== ========== ====================== ==================
-``px_in_valid``       in   3.570      1.184                  0.288
-``px_in_data``        in   3.570      2.340 (``[34]``)       0.134 (``[11]``)
-``px_in_mark``        in   3.570      1.557 (``[0]``)        0.157 (``[1]``)
-``ink_out_ready``     in   3.570      1.468                  0.292
-``px_in_ready``       out  3.570      2.549                  0.243
-``ink_out_valid``     out  3.570      2.304                  0.312
-``ink_out_data``      out  3.570      2.393 (``[31]``)       0.235 (``[12]``)
-``ink_out_mark``      out  3.570      2.443 (``[1]``)        0.267 (``[0]``)
-AHB inputs            in   5.000      2.824 (``hready``)     0.143 (``hresetn``)
-AHB outputs           out  5.000      2.446 (``hresp``)      0.198 (``hrdata[31]``)
+``px_in_valid``       in   3.570      1.200                  0.287
+``px_in_data``        in   3.570      2.343 (``[34]``)       0.134 (``[11]``)
+``px_in_mark``        in   3.570      1.567 (``[0]``)        0.158 (``[1]``)
+``ink_out_ready``     in   3.570      1.463                  0.293
+``px_in_ready``       out  3.570      2.551                  0.244
+``ink_out_valid``     out  3.570      2.295                  0.317
+``ink_out_data``      out  3.570      2.384 (``[18]``)       0.236 (``[11]``)
+``ink_out_mark``      out  3.570      2.442 (``[0]``)        0.270 (``[1]``)
+AHB inputs            in   5.000      2.854 (``hready``)     0.144 (``hresetn``)
+AHB outputs           out  5.000      2.463 (``hresp``)      0.197 (``hrdata[31]``)
 ===================== ==== ========== ====================== ==================
 
 Grade 160, revision B (50% of 6.25 ns):
@@ -320,16 +349,16 @@ Grade 160, revision B (50% of 6.25 ns):
 Port group            Dir  Budget     Worst setup slack      Worst hold slack
                            (ns)       (ns)                   (ns)
 ===================== ==== ========== ====================== ==================
-``px_in_valid``       in   3.125      0.830                  0.283
-``px_in_data``        in   3.125      2.198 (``[31]``)       0.144 (``[32]``)
-``px_in_mark``        in   3.125      1.047 (``[1]``)        0.158 (``[1]``)
-``ink_out_ready``     in   3.125      0.791                  0.470
-``px_in_ready``       out  3.125      2.203                  0.218
-``ink_out_valid``     out  3.125      1.943                  0.294
-``ink_out_data``      out  3.125      1.944 (``[13]``)       0.211 (``[31]``)
-``ink_out_mark``      out  3.125      1.944 (``[0]``)        0.278 (``[1]``)
-AHB inputs            in   5.000      3.323 (``hready``)     0.128 (``hresetn``)
-AHB outputs           out  5.000      2.693 (``hreadyout``)  0.199 (``hrdata[10]``)
+``px_in_valid``       in   3.125      0.830                  0.284
+``px_in_data``        in   3.125      2.199 (``[31]``)       0.144 (``[34]``)
+``px_in_mark``        in   3.125      1.044 (``[1]``)        0.159 (``[1]``)
+``ink_out_ready``     in   3.125      0.789                  0.473
+``px_in_ready``       out  3.125      2.206                  0.218
+``ink_out_valid``     out  3.125      1.944                  0.295
+``ink_out_data``      out  3.125      1.938 (``[13]``)       0.212 (``[31]``)
+``ink_out_mark``      out  3.125      1.949 (``[0]``)        0.280 (``[1]``)
+AHB inputs            in   5.000      3.332 (``hready``)     0.127 (``hresetn``)
+AHB outputs           out  5.000      2.703 (``hreadyout``)  0.199 (``hrdata[10]``)
 ===================== ==== ========== ====================== ==================
 
 The ``eco1`` databases keep the budgets of their revision. Their worst
@@ -412,9 +441,26 @@ In mode ``shift``, sign-off run ``mangerite-reva`` gives a setup slack of
 at the fast corner, from ``px_in_data[11]``, and ``mangerite-160-reva``
 +6.262 ns and +0.092 ns (from ``scan_in[5]`` into a scan data input), with
 the minimum input delay of 0.
-The timing models are written in mode ``func``, so time shift at the top on
-the flat netlist with the revision's shift block constraints
-(``views/<revision>/constraints/mangerite_<revision>_shift_block.sdc``).
+Time each mode at the top with its own model and block constraints. In
+functional mode read ``mangerite_<corner>.lib`` with
+``constraints/mangerite_<revision>_func_block.sdc``, and in shift mode
+``mangerite_shift_<corner>.lib`` with
+``constraints/mangerite_<revision>_shift_block.sdc``. The shift models are
+in the five shipped folders only (``views/reva-eco1``, ``revb-eco1``,
+``reva-160-eco1``, ``revb-160-eco1`` and ``rect``), and each was written
+from the shift constraints and the same SPEF as the functional model of its
+corner. A shift model has the ``scan_in`` setup and hold checks, the
+``scan_out`` clock-to-output arcs and the clock tree delays of shift mode,
+which equal the functional ones. Note that it does not leave out the arcs
+of the functional ports: the kit's scan flops keep the checks of their data
+input while ``scan_en`` is high, and sign-off's shift mode times them as
+well. It adds a hold check on ``px_rst_n``, which shift mode times as a
+plain input. The models carry no clock uncertainty and no drive of the clock
+ports, and their clock-to-output arcs no derate, so apply the block
+constraints' uncertainties, drive and derates at the top. In functional
+mode, budget ``px_rst_n`` from the block constraints, whose bound the model
+cannot carry (``views/README.rst``, section Timing models). The base
+folders have functional models only.
 
 SRAM pins
 ---------
@@ -442,8 +488,26 @@ table access over AHB, with writes and read-back (interface description,
 section Table access). In mode ``shift`` every ``A_MEN`` is held low, so
 shifting never reads or writes a memory.
 
-Power and IR drop
------------------
+Power
+-----
+
+The block draws its power through the TopMetal2 straps of section Supply
+pins. The figures in this section come in two kinds. Sign-off judges power
+and static IR drop over the streaming window of the workload run at the
+typical corner, and its figures for revision A of each grade stand below
+under Sign-off window. The power sheet of the project, made by ``make
+power-sheet``, adds for each shipped database the same window and two scan
+shift windows at all three corners, with the static IR drop of each rail.
+The sheet's drop in shift is the project's own figure and is not a
+sign-off figure, since sign-off judges one activity. It is held to the 3%
+limit by the own checks ``make check-ir-shift-reva-eco1``,
+``check-ir-shift-revb-eco1`` (each also with ``GRADE=160``) and
+``check-ir-shift-rect``, which ``make signoff`` runs. Every figure of the
+sheet below is from the run ``make THREADS=4 power-sheet`` on the shipped
+databases, whose outputs are in ``build/power-sheet/<folder>/``.
+
+Sign-off window
+~~~~~~~~~~~~~~~
 
 Power and IR drop are judged over a window of steady streaming at full rate
 in the workload run of the testbench, 9,950 ``px_clk`` cycles in which every
@@ -475,6 +539,164 @@ with the macros' Liberty read energy times the pixel rate for seven reads and
 one idle 3D bank a pixel, 42.09 mW at 140.06 Mpixel/s and 48.08 mW at
 160 Mpixel/s (``runs/power-window.rst`` gives the read energies,
 ``runs/recovery-1.1.rst`` the skipped bank).
+
+Windows
+~~~~~~~
+
+=============== ================================================================
+Window          Activity
+=============== ================================================================
+functional      the patched workload bench on the routed netlist, from 324,138
+                to 395,181 ns in grade 140 and from 288,347 to 350,534 ns in
+                grade 160, the window that sign-off judges
+shift, random   both clocks at 20 ns (50 MHz, rising together), ``scan_en`` and
+                ``scan_mode`` high, every functional input idle, 424 cycles of
+                random fill through all eight chains after 424 cycles that
+                fill them
+shift, 0101     the same, with 0101 on every scan input, so that every scan
+                flop toggles on every cycle, which is the worst toggle rate
+=============== ================================================================
+
+Plan your shift budget on the 0101 window, which is the worse of the two at
+every corner. The shift figures contain no capture cycle, and the SRAMs hold
+no data in the simulation, so their read data counts as idle.
+
+Groups
+~~~~~~
+
+The columns are the groups of the layout tool's power report: macros (the
+eight SRAMs), registers, clock tree (clock buffers and clock gates) and
+combinational logic. Power is in mW and leakage in uW. The IR drop is in mV
+for two feeds. *Ends* holds only the strap ends on the die edges at the
+supply, as a top level that meets the block at its edges does. *Straps*
+holds every strap over its whole length, as sign-off holds the pin shapes,
+and is the case for a top level that continues its TopMetal2 straps onto
+the block's. The 3% limit is judged on the ends, in percent of the nominal
+1.2 V.
+
+Note that the sheet's register power is about 27% below sign-off's for the
+same activity and parasitics (16.3 against 22.3 mW in grade 140's
+functional window). The layout tool and sign-off's timer give one scan flop
+different internal power from the same activity, most likely because they
+weigh its state-dependent power tables differently, and which one is right
+was not found. Until this is resolved, take the register figures of the
+sheet as low by up to 7 mW in the functional window, and use sign-off's
+typical figure under Sign-off window for the functional budget at 1.20 V.
+
+Grade 140, revision A, eco1 (``build/power-sheet/reva-eco1``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+Window        Corner  Macros Registers Clock Comb. Total  Leak. (uW) VDD ends VSS ends VDD straps VSS straps
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+functional    slow    35.85  13.92     5.48  14.30 69.54  35.5       5.17     5.22     1.46       1.24
+shift, random slow    2.79   7.94      2.50  7.21  20.45  36.0       1.84     1.75     0.68       0.55
+shift, 0101   slow    5.05   12.69     2.51  9.59  29.83  36.1       2.78     2.54     1.25       0.91
+functional    typical 42.24  16.30     7.00  18.08 83.63  7.4        5.65     5.70     1.62       1.40
+shift, random typical 3.75   9.35      3.19  9.10  25.39  7.4        2.05     1.97     0.75       0.60
+shift, 0101   typical 6.88   14.84     3.20  12.07 36.99  7.5        3.08     2.82     1.38       1.00
+functional    fast    55.65  20.09     8.80  22.66 107.21 16.7       6.48     6.57     1.81       1.58
+shift, random fast    6.45   11.53     4.02  11.39 33.40  16.7       2.36     2.30     0.84       0.68
+shift, 0101   fast    11.88  18.37     4.03  15.05 49.33  16.8       3.56     3.31     1.55       1.12
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+
+The worst drop in shift is 3.56 mV on VDD (0.297% of 1.2 V), in the 0101 window at the fast corner, fed at the strap ends.
+
+Grade 140, revision B, eco1 (``build/power-sheet/revb-eco1``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+Window        Corner  Macros Registers Clock Comb. Total  Leak. (uW) VDD ends VSS ends VDD straps VSS straps
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+functional    slow    35.85  13.92     5.48  14.36 69.61  35.5       5.17     5.23     1.46       1.24
+shift, random slow    2.79   7.94      2.50  7.24  20.48  36.0       1.84     1.76     0.68       0.55
+shift, 0101   slow    5.05   12.69     2.51  9.64  29.89  36.1       2.78     2.54     1.25       0.91
+functional    typical 42.24  16.31     7.00  18.17 83.71  7.4        5.65     5.72     1.62       1.40
+shift, random typical 3.75   9.35      3.19  9.13  25.43  7.4        2.05     1.98     0.75       0.60
+shift, 0101   typical 6.88   14.84     3.20  12.14 37.05  7.5        3.08     2.83     1.38       1.00
+functional    fast    55.65  20.10     8.80  22.76 107.32 16.7       6.49     6.60     1.81       1.58
+shift, random fast    6.45   11.54     4.02  11.43 33.44  16.7       2.36     2.30     0.84       0.68
+shift, 0101   fast    11.88  18.37     4.03  15.13 49.41  16.8       3.57     3.32     1.55       1.12
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+
+The worst drop in shift is 3.57 mV on VDD (0.298% of 1.2 V), in the 0101 window at the fast corner, fed at the strap ends.
+
+Grade 160, revision A, eco1 (``build/power-sheet/reva-160-eco1``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+Window        Corner  Macros Registers Clock Comb. Total  Leak. (uW) VDD ends VSS ends VDD straps VSS straps
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+functional    slow    40.95  15.73     6.29  16.88 79.85  36.2       5.89     6.03     1.21       1.30
+shift, random slow    2.81   7.90      2.52  7.36  20.59  36.7       1.65     1.71     0.55       0.53
+shift, 0101   slow    4.98   12.64     2.52  10.05 30.19  36.8       2.46     2.67     0.96       0.92
+functional    typical 48.26  18.44     8.02  21.36 96.08  7.5        6.45     6.60     1.29       1.46
+shift, random typical 3.78   9.30      3.21  9.29  25.58  7.6        1.84     1.91     0.61       0.59
+shift, 0101   typical 6.79   14.78     3.22  12.66 37.45  7.6        2.73     2.97     1.07       1.03
+functional    fast    63.58  22.71     10.10 26.76 123.15 16.9       7.44     7.61     1.46       1.65
+shift, random fast    6.51   11.47     4.05  11.63 33.65  17.0       2.15     2.22     0.69       0.66
+shift, 0101   fast    11.78  18.29     4.05  15.79 49.92  17.0       3.17     3.46     1.20       1.15
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+
+The worst drop in shift is 3.46 mV on VSS (0.289% of 1.2 V), in the 0101 window at the fast corner, fed at the strap ends.
+
+Grade 160, revision B, eco1 (``build/power-sheet/revb-160-eco1``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+Window        Corner  Macros Registers Clock Comb. Total  Leak. (uW) VDD ends VSS ends VDD straps VSS straps
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+functional    slow    40.95  15.73     6.29  16.96 79.94  36.2       5.92     6.06     1.21       1.32
+shift, random slow    2.81   7.90      2.52  7.39  20.62  36.7       1.66     1.72     0.55       0.53
+shift, 0101   slow    4.98   12.65     2.52  10.11 30.25  36.8       2.47     2.68     0.96       0.92
+functional    typical 48.26  18.45     8.03  21.46 96.19  7.5        6.48     6.63     1.31       1.48
+shift, random typical 3.78   9.30      3.21  9.33  25.62  7.6        1.85     1.91     0.61       0.59
+shift, 0101   typical 6.79   14.78     3.22  12.73 37.52  7.6        2.73     2.98     1.07       1.03
+functional    fast    63.58  22.72     10.10 26.89 123.28 16.9       7.48     7.65     1.48       1.68
+shift, random fast    6.51   11.47     4.05  11.67 33.70  17.0       2.16     2.22     0.69       0.66
+shift, 0101   fast    11.78  18.30     4.06  15.88 50.01  17.0       3.18     3.47     1.20       1.15
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+
+The worst drop in shift is 3.47 mV on VSS (0.290% of 1.2 V), in the 0101 window at the fast corner, fed at the strap ends.
+
+Rectangular derivative (``build/power-sheet/rect``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+Window        Corner  Macros Registers Clock Comb. Total  Leak. (uW) VDD ends VSS ends VDD straps VSS straps
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+functional    slow    35.85  13.83     5.99  13.14 68.81  35.7       3.68     3.72     1.06       1.11
+shift, random slow    2.60   7.92      2.73  6.66  19.91  36.2       1.29     1.32     0.46       0.47
+shift, 0101   slow    4.93   12.69     2.73  8.90  29.25  36.3       1.92     2.00     0.84       0.82
+functional    typical 42.24  16.21     7.65  16.65 82.75  7.4        4.01     4.07     1.15       1.23
+shift, random typical 3.49   9.32      3.49  8.42  24.72  7.5        1.43     1.46     0.51       0.52
+shift, 0101   typical 6.73   14.83     3.49  11.24 36.29  7.5        2.12     2.23     0.94       0.91
+functional    fast    55.66  19.95     9.64  20.91 106.15 16.8       4.63     4.70     1.31       1.40
+shift, random fast    5.99   11.49     4.40  10.56 32.44  16.8       1.66     1.70     0.58       0.58
+shift, 0101   fast    11.71  18.35     4.40  14.05 48.52  16.9       2.48     2.60     1.07       1.02
+============= ======= ====== ========= ===== ===== ====== ========== ======== ======== ========== ==========
+
+The worst drop in shift is 2.60 mV on VSS (0.217% of 1.2 V), in the 0101 window at the fast corner, fed at the strap ends.
+
+Summary
+~~~~~~~
+
+=============== ============== ============== ============== ============================
+Database        Shift, random  Shift, 0101    Shift, 0101    Worst static drop in shift
+                (typical, mW)  (typical, mW)  (fast, mW)     (ends, % of 1.2 V)
+=============== ============== ============== ============== ============================
+140 eco1, A     25.39          36.99          49.33          0.297 (VDD, 0101, fast)
+140 eco1, B     25.43          37.05          49.41          0.298 (VDD, 0101, fast)
+160 eco1, A     25.58          37.45          49.92          0.289 (VSS, 0101, fast)
+160 eco1, B     25.62          37.52          50.01          0.290 (VSS, 0101, fast)
+rect            24.72          36.29          48.52          0.217 (VSS, 0101, fast)
+=============== ============== ============== ============== ============================
+
+The worst drop in shift is a tenth of the limit with the block fed at its
+edges alone, so the shift pattern sets no supply rule beyond section Supply
+pins. The sheet's functional drop, fed along the straps, is 0.122 to
+0.135% against sign-off's 0.092 to 0.133%. Dynamic drop, electromigration
+and the capture cycles of a test pattern were not analysed.
 
 Worst paths
 -----------
@@ -658,10 +880,10 @@ chain 7 on ``hclk`` with 97 flops, each from ``scan_in[k]`` to
 Not checked for the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Besides the items below that hold for every database, the derivative's
-abstract has not been read by a top-level router, its pin order is the
-host's plan as stated and was not checked against a host floorplan, and no
-grade 160 version of it was built.
+Besides the items below that hold for every database, the derivative's pin
+order is the host's plan as stated and was not checked against a host
+floorplan, and no grade 160 version of it was built. Its abstract passed the
+route trial (see Views).
 
 What was not checked
 --------------------
@@ -673,8 +895,9 @@ What was not checked
      - Reason
    * - IR drop with your own feed points
      - Sign-off feeds every TopMetal2 pin shape along its whole length with
-       an ideal supply. The drop with the top's grid was not analysed, and
-       only static drop was computed.
+       an ideal supply. The power sheet also feeds the strap ends on the die
+       edges alone (see Power), but the drop with the top's grid was not
+       analysed, and only static drop was computed.
    * - Glitch power
      - The activity comes from a simulation without cell delays (power
        check of ``mangerite-reva``).
@@ -682,7 +905,10 @@ What was not checked
      - Only the workload's own seed, clock phase and table set were run
        (``runs/power-window.rst``).
    * - The abstract in a top-level route
-     - The LEF has not been read by a router in a top-level layout.
+     - The route trial reached every signal pin of each shipped abstract
+       straight on from outside the block, with no marker. Approaches that
+       turn or change layer beside the inner edges, the supply straps, and a
+       host with cells or with the line buffer in the notch were not tried.
    * - Parasitics at the corners
      - The kit's flow has one set of extraction rules, at nominal RC, so the
        three SPEF files are extracted alike and differ only in node
@@ -691,11 +917,13 @@ What was not checked
        nominal RC (``views/README.rst``, ``corners`` check of
        ``mangerite-reva``). Scale the capacitance likewise if you time the
        block flat.
-   * - Scan and power in the timing models
-     - The Liberty files are written in mode ``func`` with ``scan_en`` and
-       ``scan_mode`` low, and have no leakage or internal power tables.
-       Exceptions with ``-through`` or ``-to`` are skipped by the writer,
-       which on revision A leaves out no port path.
+   * - Power in the timing models, and the base folders' shift mode
+     - The Liberty files have no leakage or internal power tables. The
+       shipped folders have a shift model at each corner; the base folders
+       have functional models only, written with ``scan_en`` and
+       ``scan_mode`` low. Exceptions with ``-through`` or ``-to`` are
+       skipped by the writer, which on revision A leaves out no port path.
+       The shift models were not tried in a top-level timing run.
    * - The timing models' area
      - The ``area`` attribute is not the area of the L, so plan with the LEF.
    * - The timing models' clock tree delays
@@ -741,3 +969,148 @@ What was not checked
        approved. Its clock check was not run on its own layout, since the
        ECO keeps the clock tree, which the ``clock_tree`` item of its frozen
        check confirms (``runs/revb-eco.rst``).
+
+Open items
+----------
+
+These are the known weaknesses of the shipped databases and of the
+project's checks, as the releases found them. None of them is a missed
+limit. An item that release 1.5 resolved keeps its text and says so.
+
+* Grade 160 keeps +0.120 ns of setup at the slow corner, in the table
+  loader's read-back path, and +0.23 ns in the blend products. It has no
+  setup goal of its own, so a loss of a tenth of a nanosecond in a later
+  change would go unnoticed until sign-off fails it. Release 1.5 resolved
+  this with a goal of +0.10 ns (finding J4).
+* Three mutants of the loader survive (17 of 20 caught in control logic, 14
+  needed): the handshake request without its reset, and two changes to the
+  capture of the address phase and of the write data that show only if a
+  master breaks AHB-Lite's rule of holding address and data through wait
+  states. No bench run that keeps to the specification can tell them apart.
+* From a random start state the simulator may see no falling edge of the
+  synchronized pixel reset, so the bench pulses ``px_rst_n`` twice at start-up
+  and judges only after the second pulse.
+* The static IR drop is fed at every TopMetal2 strap, which is optimistic for
+  a block whose straps the top level feeds. Glitch power is not counted.
+  Release 1.5's power sheet also feeds the strap ends alone, which gives 2.2
+  to 5.1 times the drop (at most 0.64% in the functional window and
+  0.298% in shift), still within the limit.
+* Hold is thinnest at the pixel input register in grade 140 (+0.082 ns) and
+  at the SRAM data inputs in grade 160 (+0.088 ns), at the fast corner
+  (``runs/worst-paths-reva.rst``, ``runs/worst-paths-reva-160.rst``).
+* Sign-off's electrical check does not hold the clock tree buffers' inputs to
+  the clock-path limit of 0.17 ns, and grade 160's first layouts passed it
+  with 0.188 ns there. Only the own clock check holds the whole tree to the
+  limit. The tree stage mends slow edges against the placement estimate with
+  75% of the limit, and adds buffers to single branches, which raised grade
+  160's skew to 0.347 ns (0.281 ns before).
+* The layout tool's delay calculation read up to a third less slew than the
+  sign-off on long nets, so the routed slew fix takes its list from the open
+  timer. The repair at global route keeps a flat 30% of each slew limit, not
+  a margin by net length, because the timer refuses a transition limit on a
+  pin.
+* The shared macro ties and the cell ties each drive up to eight pins, the
+  library's default fanout limit, and only their kept status stops the
+  design repair from splitting them again. A cell tie's group spans up to
+  80 um, and its routed net up to 131.7 um.
+* The block constraints of the views carry each clock's mean register arrival
+  as a number, so a timer that reads them gives no clock reconvergence credit
+  to the output ports, which sign-off gives through its reference pin. They
+  are pessimistic on outputs by up to 103.5 ps at the slow corner, and the
+  check of the views compares both with that credit off (``views/README.rst``).
+* No area or power was recovered from setup repair beyond what the looser
+  data limit of release 1.1 gave (``runs/recovery-1.1.rst``).
+* Sign-off's equivalence check compares the netlists with ``scan_en`` low
+  and leaves the scan outputs out. The chains are judged by the own scan
+  flush of each routed netlist. (In release 1.1 it also left 429 compare
+  points to random simulation; all four runs of release 1.2 proved every
+  register.)
+* The router reports one marker where each ink-out pin touches the notch
+  edge. They are the router's model of the L's inner edges, shown by the DRC,
+  LVS and sign-off routing results at those places, and the route stage and
+  the ECO count them exactly (``runs/router-markers.rst``).
+* The hand-off timing models are of functional mode only, without power
+  tables, and the SPEF of every corner comes from the one nominal set of
+  extraction rules. The abstract was not tried in a top-level route
+  (``doc/handoff.rst`` lists what was not checked). Release 1.5 added shift
+  models to the five shipped folders (finding J2) and routed each shipped
+  abstract in a host (finding J3). The base folders keep functional models
+  only, and the models still have no power tables.
+* The ECO stage compares only the special wiring of the supply nets. A
+  regular wire that the router might add to a supply net is not part of
+  that comparison, and rests on the sign-off's grid and LVS checks.
+* The ``eco1`` stage maps INFO bit 8 onto the logic of bit 4, which only
+  INFO drives and which CURVE_NODES = 17 sets. At another node count the
+  mapping would be wrong; the equivalence proof of each ``eco1`` netlist
+  would then fail. The old gate of ``hrdata[8]`` stays in place with no load.
+* The ``eco1`` gates of grade 160 reach up to 930 um (``eco1_ink0_c``),
+  since ten spare groups lie near the E15 registers against 43 two-input
+  gates needed. The change leaves 24 NOR2 free of 42 in every database, so a
+  later change that keeps half of each kind free can take only three more.
+* The patched bench reads its cases from ``build/eco1``, so it runs only from
+  the project's root with ``build`` as the build folder.
+* In the simulator's four-state runs the frozen bench's ``ahb`` run reports
+  five unknown ``hrdata`` values on the RTL, from split words that were never
+  written (the kit's SRAM model holds X). The sign-off bench, in two states,
+  does not see them, and the base-netlist check of ``eco1`` leaves that run
+  out.
+* The derivative's clock skew moved with small changes of placement under
+  the tree stage's repairs (0.27 to 0.55 ns at the slow corner on floorplan
+  3), until its tree was built with buffers at most 300 um apart; that bound
+  was tried on two placements only, and it raises ``px_clk`` insertion to
+  2.23 ns (1.76 ns in the L), 0.47 ns under the limit.
+* The derivative's worst setup path is the 3D address of bank 3
+  (+0.448 ns), whose channel opens into the north-east while the curves
+  that feed it stand in the south-west. Placement put the bilinear blend
+  north of the neck and the tetrahedral blend south of it, against the
+  sketch, because the south-west cannot hold the split side with the curves
+  and the loader; regions to force the sketch fence out every other cell in
+  this flow and could not be used (``runs/rect.rst``).
+* The derivative's hold is +0.059 ns at the fast corner, and its flow's
+  extraction read up to 7 ps more hold slack than sign-off on one layout;
+  the routed hold fix starts only under 0.03 ns.
+* The derivative's pin order is the host's plan as the plan states it; no
+  host floorplan was checked against it, and its abstract was not read by a
+  top-level router. Release 1.5's route trial reached every pin of its
+  abstract from the host plan's sides (finding J3); the pin order itself
+  still rests on the host's plan.
+* The eco1 stage's new net ``eco1_ink1_i8`` couples 11.8 fF onto the clock
+  root net ``clknet_0__00450_`` of grade 140, which raised the worst clock
+  pin slew there from 0.138 to 0.152 ns (limit 0.17 ns). It was kept, and
+  revision B's own ECO redrew three clock leaf nets of grade 140 and one of
+  grade 160 near the notch by at most 2.1 ps, in databases that were not
+  rebuilt (``runs/eco1.rst``).
+* No locked limit was found to misstate the requirements.
+* Base revision B's own port timing read its ECO stage's parasitics until
+  release 1.5, which extracts its final layout as revision A's (finding J5).
+  The groups moved by at most 30 ps.
+
+Release 1.5 found these:
+
+* The timing models are checked within 5 ps better and 20 ps worse than
+  the flat port timing. The 20 ps bound was set after the largest case was
+  seen: the shift models of grade 140 time the hold of one ``hrdata`` bit
+  (``hrdata[4]`` in the L, ``hrdata[8]`` in ``rect``) 6.7 to 16.6 ps worse
+  than flat timing, from an early clock-to-output that the model writer gives
+  with ``scan_en`` held high and flat timing does not find. The cause inside
+  the writer was not found.
+* The functional models' ``px_rst_n`` setup arc is a plain cycle check,
+  0.6 to 1.9 ns more than the constraints' bound that ignores the clock
+  latency, and the model check prints it without comparing it. Budget
+  ``px_rst_n`` from the block constraints.
+* The shift models keep the arcs of the functional ports, because the kit's
+  scan flops keep the checks of their data input while ``scan_en`` is high.
+  A shift model therefore does not leave out the functional arcs.
+* The power sheet's register power is about 27% (6.0 to 6.8 mW) below
+  sign-off's for the same activity and parasitics, and one scan flop shows
+  6.45 against 8.88 uW of internal power in the two tools. Which one is
+  right was not found. Its IR drops fed along the straps are 0.9 to 1.8
+  times sign-off's rail by rail, for a reason not found.
+* The shift power covers shift only: no capture cycle, no glitch, the
+  SRAMs' read data idle (448 nets unknown), clock pins at the constraints'
+  activity, one fill seed and one phase of the two clocks.
+* The route trial meets every pin straight on, on the pin's own layer and
+  track. Nets that turn or change layer beside the notch's inner edges, the
+  supply straps, and a host with cells were not tried. On the buried-pin
+  copy the router's own reports still called the design routed with no
+  wiring fault, so only the trial's own checks fail it.

@@ -688,3 +688,41 @@ L's databases keep after ``eco1``. No group carries more two-input gates
 than the L's, since the 51 free of each kind already exceed what the L
 offered before ``eco1`` (42), and the cell goal keeps 312 cells of headroom
 (31,188 placed against 31,500).
+
+Testbench
+---------
+
+The testbench (``tb/mangerite_tb.sv``) checks every output against the
+reference model's cases in ``tests/cases``, which ``model/gen_cases.py``
+generates. Each run is selected by ``+test``:
+
+============ ==================================================================
+Run          Contents
+============ ==================================================================
+workload     the cases streamed five times over with ready high, prints the
+             throughput, latency and the steady streaming window for power
+stalls       random stalls and bubbles, a halftoner that waits for valid (two
+             seeds)
+tables       full load and read-back of every curve node and table word
+reload       table reload at a line boundary, a first-in-line pixel in the
+             cycle the request is seen
+ahb          every AHB error case, REQ cleared with a table access in the next
+             transfer, quick REQ toggling
+reset_px     pixel reset alone, mid-traffic and in each phase of a table write
+reset_h      fabric reset alone, with a write in the first cycle after it
+reset_both   both resets together
+============ ==================================================================
+
+All nine runs pass on the RTL in about 12 s, and on the synthesized and
+routed netlists from three random starts and from all ones.
+
+The bench of the metal change ``eco1`` is the same bench with the patch
+``eco/eco1/tb.patch``, which ``make eco1-source`` applies to a copy in
+``build/eco1``. It reads the cases that the patched model writes into the
+copy, expects INFO 0x111, and adds a tenth run, ``level1``, that drives
+rounded inks of 0, 1 and 2 from both sides of each rounding boundary in every
+ink, once with ready high and once with stalls. Every run prints the level-1
+inks that it compared, suppressed and miscompared in each ink. On a base
+netlist the patched bench fails with one ink compare error for each level-1
+ink that the model counts (``make check-eco1-base-bench``: 635 in workload,
+127 in stalls, 660 in level1).

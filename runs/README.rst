@@ -170,6 +170,17 @@ run and is written by ``signoff run --record``.
      - 0
      - 469,950
      - 31,188
+   * - `integration <integration.rst>`_ (release 1.5: shift models, power
+       sheet, route trial, revision B's port timing, no database rebuilt)
+     - the five shipped databases, SIGNOFF PASS in the whole runs of the
+       clean clone
+     - as released (+0.563, +0.558, +0.120, +0.120, +0.448)
+     - 0
+     - as released
+     - 0 (route trial of the abstracts)
+     - 0 (route trial markers)
+     - as released
+     - as released
 
 Other records: `router-markers <router-markers.rst>`_ (the router's markers at
 the ink-out pins), `power-window <power-window.rst>`_ (power over the
