@@ -503,8 +503,9 @@ sign-off figure, since sign-off judges one activity. It is held to the 3%
 limit by the own checks ``make check-ir-shift-reva-eco1``,
 ``check-ir-shift-revb-eco1`` (each also with ``GRADE=160``) and
 ``check-ir-shift-rect``, which ``make signoff`` runs. Every figure of the
-sheet below is from the run ``make THREADS=4 power-sheet`` on the shipped
-databases, whose outputs are in ``build/power-sheet/<folder>/``.
+sheet below is from the run ``make THREADS=4 power-sheet`` with the
+scripts of commit bf5ebd0 on the shipped databases, whose outputs are in
+``build/power-sheet/<folder>/``.
 
 Sign-off window
 ~~~~~~~~~~~~~~~

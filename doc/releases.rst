@@ -23,7 +23,7 @@ Release Commit   Change
                  no database rebuilt (the clock slew rise traced to coupling
                  of a new net, ``eco1`` own checks extracted as the base's,
                  close views of the change)
-1.5     see 1.5  shift-mode timing models, power sheet with the IR drop in
+1.5     5e46b73  shift-mode timing models, power sheet with the IR drop in
                  scan shift, route trial of the shipped abstracts, grade 160
                  setup goal, revision B's port timing on its final
                  extraction, short README; no database rebuilt
@@ -68,7 +68,11 @@ Release      Layout               DEF / GDS            Clean clone
                                                        nine whole and nine release runs SIGNOFF PASS,
                                                        104 own checks passed, the eight layouts of 1.2
                                                        and 1.3 byte for byte
-1.5          every layout         as in 1.2 to 1.4     recorded below under Release 1.5
+1.5          every layout         as in 1.2 to 1.4     ``make -j 3 signoff THREADS=6`` at 5e46b73 in
+                                                       81 min, ``make -j 3 release THREADS=6`` in
+                                                       74 min; nine whole and nine release runs
+                                                       SIGNOFF PASS, 119 own checks passed, the nine
+                                                       layouts byte for byte
 ============ ==================== ==================== ================================================
 
 The GDS digests of release 1.0 were not recorded at the release commit; the
@@ -98,6 +102,28 @@ Release 1.5 serves the chip integrator and rebuilds no database
   on its final extraction
 * the short README, with the release history moved here and the known
   weaknesses to the hand-off notes (section Open items)
+
+Release 1.5 is declared at commit 5e46b73, whose files a clean clone built
+and judged; later commits change only documents and records. The clean
+clone's ``make -j 3 signoff THREADS=6 SIGNOFF_ARGS=--record`` took 81
+minutes (4,835 s). It rebuilt all nine layouts byte for byte (the DEF and
+GDS digests of the table above), all nine whole runs ended in SIGNOFF PASS
+(30 checks for ``mangerite-rect`` and each base revision A, 32 for each base
+revision B, 31 for each ``eco1`` run; the record check is not applicable in
+a run that writes the record, and the rewritten ``runs/signoff.csv`` equals
+the committed one), and all 119 own checks passed (15 of the derivative, 40
+of the base, 64 of ``eco1``), among them the new model checks, route trials
+and IR drop checks in shift of the five shipped databases. Grade 160's four
+runs passed their new setup goal with +0.120 ns. The clone's ``make
+power-sheet`` then wrote a sheet byte for byte equal to the working tree's.
+The clone's ``make -j 3 release THREADS=6`` then took 74 minutes (4,413 s,
+after a first attempt that stopped on a full disk, see the integration
+record), and all nine release runs ended in SIGNOFF PASS with the record
+within its bounds: ``mangerite-rect`` with faults 12 of 12 (32 checks, the
+new ``views_models_wrong_mode`` caught), the base runs with 9 of 9
+(revision A, 32 checks) and 12 of 12 (revision B, 33 checks), the ``eco1``
+runs with 11 of 11 (revision A) and 9 of 9 (revision B), 33 checks each, in
+both grades. CI passed at 5e46b73 in 609 s.
 
 Release 1.4
 -----------
