@@ -185,3 +185,16 @@ power-sheet-fault: $(POWER_SHEET_DIR)/$(POWER_FAULT)/sessions.done
 
 # Keep the stage marks between runs
 .PRECIOUS: $(POWER_SHEET_DIR)/%/inputs.md5 $(POWER_SHEET_DIR)/%/sim/activity.done $(POWER_SHEET_DIR)/%/sessions.done
+
+# Internal power of one scan flop, worked by hand
+# The flop's pin activities, slews and load as each power calculation held
+# them are in the case file. The script works the Liberty tables under each
+# reading of their state conditions and names the reading that gives each
+# figure.
+FLOP_POWER_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+.PHONY: flop-power-hand
+flop-power-hand:
+	@mkdir -p $(POWER_SHEET_DIR)
+	python3 scripts/flop_power_hand.py --liberty $(FLOP_POWER_LIB) --inputs tests/cases/flop_power/sdfrbpq_1_inputs.json \
+		--terms > $(POWER_SHEET_DIR)/flop_power_hand.txt
+	@tail -3 $(POWER_SHEET_DIR)/flop_power_hand.txt
