@@ -214,6 +214,7 @@ own-checks-$(1)-eco1:
 	@$$(call own_check,check-views-models-$(1)-eco1)
 	@$$(call own_check,route-trial-$(1)$$(GRADE_SUFFIX)-eco1)
 	@$$(call own_check,check-ir-shift-$(1)-eco1)
+	@$$(call own_check,check-em-$(1)-eco1)
 	@$$(call own_check,slew-classes-$(1)-eco1)
 	@$$(call own_check,tie-wires-$(1)-eco1)
 	@$$(call own_check,check-equivalence-$(1)-eco1)

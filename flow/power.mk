@@ -57,7 +57,8 @@ power_corners = $(or $(POWER_CORNERS_$(1)),$(POWER_CORNERS))
 # their content or that of the scripts changes.
 power_sources = $(addprefix $(POWER_ROUTED_$(1))/,final/$(DESIGN).v 5_route.odb 5_route.spef) $(POWER_CHAINS_$(1)) \
 	$(wildcard $(ECO1_SOURCE)/tb/*) $(POWER_FUNC_SDC_$(1)) $(VIEWS_SHIFT_SDC) constraints/$(DESIGN)_func_body.tcl \
-	constraints/$(DESIGN)_grades.tcl $(POWER_INPUTS) $(FLOW_DIR)/power_corner.tcl $(FLOW_DIR)/views_corner.tcl
+	constraints/$(DESIGN)_grades.tcl $(POWER_INPUTS)
+POWER_SESSION_SOURCES := $(FLOW_DIR)/power_corner.tcl $(FLOW_DIR)/views_corner.tcl $(FLOW_DIR)/grid_shapes.tcl
 $(POWER_SHEET_DIR)/%/inputs.md5: FORCE
 	@test -n "$(POWER_ROUTED_$*)" || { echo "power: $* is no database of grade $(GRADE)"; exit 1; }
 	@test -f $(ECO1_SOURCE)/tb/mangerite_tb.sv || { echo "power: no patched bench in $(ECO1_SOURCE)/tb, make eco1-source first"; exit 1; }
@@ -65,6 +66,12 @@ $(POWER_SHEET_DIR)/%/inputs.md5: FORCE
 	@mkdir -p $(@D)
 	@cat $(call power_sources,$*) | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "power: inputs of $* changed"; fi
+
+# Digest of the session scripts
+# A change to them starts the sessions again, not the simulations.
+$(POWER_SHEET_DIR)/%/sessions.md5: $(POWER_SHEET_DIR)/%/inputs.md5 FORCE
+	@cat $< $(POWER_SESSION_SOURCES) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "power: session scripts of $* changed"; fi
 
 # Activities of one database
 # The whole functional run must pass the bench and the whole shift run must
@@ -110,15 +117,22 @@ $(POWER_SHEET_DIR)/%/sim/activity.done: $(POWER_SHEET_DIR)/%/inputs.md5
 
 # Layout sessions of one database
 # One session for each corner and activity, one at a time, at THREADS threads.
-$(POWER_SHEET_DIR)/%/sessions.done: $(POWER_SHEET_DIR)/%/sim/activity.done $(POWER_SHEET_DIR)/%/inputs.md5
+# The sessions of the grid current check also write each rail's network and
+# the grid's shapes.
+POWER_EM_CORNER := fast_1p32V_m40C
+POWER_EM_ACTIVITIES := func shift_alternating
+$(POWER_SHEET_DIR)/%/sessions.done: $(POWER_SHEET_DIR)/%/sim/activity.done $(POWER_SHEET_DIR)/%/sessions.md5
 	@for corner in $(call power_corners,$*); do \
 		for activity in $(POWER_ACTIVITIES); do \
+			em=0; for em_activity in $(POWER_EM_ACTIVITIES); do \
+				if [ "$$corner $$activity" = "$(POWER_EM_CORNER) $$em_activity" ]; then em=1; fi; \
+			done; \
 			case $$activity in func) sdc=$(POWER_FUNC_SDC_$*) ;; *) sdc=$(VIEWS_SHIFT_SDC) ;; esac; \
 			case $$activity in func) scope=$(subst .,/,$(POWER_WORKLOAD_SCOPE)) ;; *) scope=$(subst .,/,$(POWER_SHIFT_SCOPE)) ;; esac; \
 			log=$(@D)/$${corner}_$$activity.log; \
 			echo "power: $* $$activity at $$corner, $(THREADS) threads"; \
 			/usr/bin/time -f "%e" -o $(@D)/$${corner}_$$activity.seconds \
-			env POWER_CORNER=$$corner POWER_ACTIVITY_NAME=$$activity POWER_OUT=$(@D)/$${corner}_$$activity \
+			env POWER_CORNER=$$corner POWER_ACTIVITY_NAME=$$activity POWER_OUT=$(@D)/$${corner}_$$activity POWER_EM=$$em \
 				POWER_DB=$(POWER_ROUTED_$*)/5_route.odb POWER_SPEF=$(POWER_ROUTED_$*)/5_route.spef POWER_SDC=$$sdc \
 				POWER_ACTIVITY=$(@D)/sim/$$activity.saif POWER_SCOPE=$$scope POWER_TECH_LEF=$(POWER_TECH_LEF) \
 				$(power_layout_run) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
@@ -183,8 +197,41 @@ power-sheet-fault: $(POWER_SHEET_DIR)/$(POWER_FAULT)/sessions.done
 		|| { echo "power-sheet-fault: the sheet failed, but not on chain 3"; exit 1; }
 	@echo "power-sheet-fault: the sheet stopped on the idle chain 3, as it must"
 
+# Grid currents against the kit's limits, as an own check of each database
+# The networks of both rails at the fast corner, for the functional window and
+# for shift with 0101, each fed at the strap ends and along the straps, are
+# solved again with their branch currents and judged.
+GRID_EM_LIMITS := flow/grid_em.toml
+grid_em_run = python3 scripts/grid_em.py --name $(1) --dir $(POWER_SHEET_DIR)/$(1) --corner $(POWER_EM_CORNER) \
+	--activities $(POWER_EM_ACTIVITIES) --tech-lef $(POWER_TECH_LEF)
+grid_em_check = $(call grid_em_run,$(1)) --limits $(GRID_EM_LIMITS) --match-lef --out $(POWER_SHEET_DIR)/$(1)/em.json \
+	> $(POWER_SHEET_DIR)/$(1)/em.log 2>&1 || { tail -5 $(POWER_SHEET_DIR)/$(1)/em.log; exit 1; }; \
+	grep -E "worst|pass|place|u_sram" $(POWER_SHEET_DIR)/$(1)/em.log
+
+.PHONY: check-em-reva-eco1 check-em-revb-eco1 check-em-rect check-em-fault
+check-em-reva-eco1 check-em-revb-eco1: check-em-%-eco1: $(POWER_SHEET_DIR)/$$(POWER_NAME_$$*)/sessions.done $(GRID_EM_LIMITS) scripts/grid_em.py
+	@$(call grid_em_check,$(POWER_NAME_$*))
+
+check-em-rect: $(POWER_SHEET_DIR)/rect/sessions.done $(GRID_EM_LIMITS) scripts/grid_em.py
+	@$(call grid_em_check,rect)
+
+# The check must fail where a limit lies below the measured current
+# A copy of the limits with a tenth of the kit's Metal1 rating stands in.
+check-em-fault: $(POWER_SHEET_DIR)/reva-eco1/sessions.done
+	@mkdir -p $(POWER_SHEET_DIR)/faults
+	sed -e '/^\[wire.Metal1\]/,/^$$/ s/^ma_per_um = .*/ma_per_um = 0.1/' \
+		-e '/^\[wire.Metal1\]/,/^$$/ s/^narrow_ma = .*/narrow_ma = 0.036/' $(GRID_EM_LIMITS) > $(POWER_SHEET_DIR)/faults/low_metal1.toml
+	@if $(call grid_em_run,reva-eco1) --limits $(POWER_SHEET_DIR)/faults/low_metal1.toml \
+		--out $(POWER_SHEET_DIR)/faults/low_metal1.json > $(POWER_SHEET_DIR)/faults/low_metal1.log 2>&1; then \
+		tail -3 $(POWER_SHEET_DIR)/faults/low_metal1.log; echo "check-em-fault: the check passed under a tenth of the Metal1 limit"; exit 1; fi
+	@tail -1 $(POWER_SHEET_DIR)/faults/low_metal1.log
+	@grep -q "places over their limit, worst .* on Metal1" $(POWER_SHEET_DIR)/faults/low_metal1.log \
+		|| { echo "check-em-fault: the check failed, but not on Metal1"; exit 1; }
+	@echo "check-em-fault: the check failed under a tenth of the Metal1 limit, as it must"
+
 # Keep the stage marks between runs
-.PRECIOUS: $(POWER_SHEET_DIR)/%/inputs.md5 $(POWER_SHEET_DIR)/%/sim/activity.done $(POWER_SHEET_DIR)/%/sessions.done
+.PRECIOUS: $(POWER_SHEET_DIR)/%/inputs.md5 $(POWER_SHEET_DIR)/%/sessions.md5 $(POWER_SHEET_DIR)/%/sim/activity.done \
+	$(POWER_SHEET_DIR)/%/sessions.done
 
 # Internal power of one scan flop, worked by hand
 # The flop's pin activities, slews and load as each power calculation held

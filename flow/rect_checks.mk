@@ -32,6 +32,7 @@ own-checks-rect:
 	@$(call own_check,check-views-models-rect)
 	@$(call own_check,route-trial-rect)
 	@$(call own_check,check-ir-shift-rect)
+	@$(call own_check,check-em-rect)
 	@$(call own_check,slew-classes-rect)
 	@$(call own_check,tie-wires-rect)
 	@$(call own_check,check-equivalence-rect)

@@ -209,6 +209,22 @@ def build(args):
                          "straps_drop_v": max(session["drops"]["straps"].values())}
     if worst is None:
         raise SheetError("no shift activity was given")
+
+    # Worst static drop in the functional window, on either feed
+    functional = None
+    for (corner, activity), session in sessions.items():
+        if activity != "func":
+            continue
+        for feed in FEEDS:
+            for rail in RAILS:
+                drop = session["drops"][feed][rail]
+                if functional is None or drop > functional["drop_v"]:
+                    functional = {"corner": corner, "feed": feed, "rail": rail, "drop_v": drop,
+                                  "pct_nominal": 100.0 * drop / NOMINAL_VOLTS}
+    if functional:
+        print(f"power_sheet: {args.name} worst functional drop {functional['drop_v'] * 1e3:.3f} mV on "
+              f"{functional['rail']}, fed at the {functional['feed']} at {functional['corner']}: "
+              f"{functional['pct_nominal']:.3f}% of {NOMINAL_VOLTS} V, limit {limit_pct}%")
     print(f"power_sheet: {args.name} worst shift drop {worst['drop_v'] * 1e3:.3f} mV on {worst['rail']}, "
           f"{worst['activity']} at {worst['corner']}: {worst['pct_nominal']:.3f}% of {NOMINAL_VOLTS} V, "
           f"limit {limit_pct}%")
@@ -243,6 +259,11 @@ def build(args):
         "limit_pct": limit_pct,
         "signoff": comparison,
     }
+    sheet["worst_functional_drop"] = functional
+    if functional and functional["pct_nominal"] > limit_pct:
+        raise SheetError(f"static IR drop in the functional window {functional['pct_nominal']:.3f}% on "
+                         f"{functional['rail']} (fed at the {functional['feed']}, {functional['corner']}) is over the "
+                         f"{limit_pct}% limit")
     if worst["pct_nominal"] > limit_pct:
         raise SheetError(f"static IR drop in shift {worst['pct_nominal']:.3f}% on {worst['rail']} "
                          f"({worst['activity']} at {worst['corner']}) is over the {limit_pct}% limit")

@@ -66,48 +66,70 @@ close $lef
 
 # Feed each rail at its TopMetal2 straps
 # Feed ends holds the strap ends on the die edges at the supply, as a top
-# level that meets the block at its edges does. Feed straps holds every strap
-# over its whole length, one source a strap width along it, as sign-off holds
-# the pin shapes.
+# level that meets the block at its edges does. Feed straps holds the block's
+# supply pins, the TopMetal2 straps over their whole length, at the supply, as
+# a parent that feeds every strap does.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+set grid_currents [expr {[info exists ::env(POWER_EM)] && $::env(POWER_EM)}]
 foreach feed {ends straps} {
   foreach rail $rails {
     set source_volts [expr {$rail eq "VDD" ? $corner_volts : 0.0}]
     set net [$block findNet $rail]
     if {$net eq "NULL"} { error "power_corner: no net $rail" }
     set stem $out.$feed.$rail
-    set vsrc [open $stem.vsrc w]
-    set sources 0
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
-        set width [expr {[$box yMax] - [$box yMin]}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set size [expr {double($width) / $dbu}]
-        set points {}
-        if {$feed eq "straps"} {
-          for {set x [expr {[$box xMin] + $width / 2.0}]} {$x <= [$box xMax] - $width / 2.0} {set x [expr {$x + $width}]} {
-            lappend points $x
-          }
-        } else {
+    set_pdnsim_net_voltage -net $rail -voltage $source_volts
+
+    # Write the strap ends as sources
+    if {$feed eq "ends"} {
+      set vsrc [open $stem.vsrc w]
+      set sources 0
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+          set width [expr {[$box yMax] - [$box yMin]}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+          set size [expr {double($width) / $dbu}]
+          set points {}
           if {[$box xMin] == [$die xMin]} { lappend points [expr {[$box xMin] + $width / 2.0}] }
           if {[$box xMax] == [$die xMax]} { lappend points [expr {[$box xMax] - $width / 2.0}] }
-        }
-        foreach x $points {
-          puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" [expr {$x / $dbu}] $y $size $source_volts]
-          incr sources
+          foreach x $points {
+            puts $vsrc [format "%.3f, %.3f, %.3f, %.3f" [expr {$x / $dbu}] $y $size $source_volts]
+            incr sources
+          }
         }
       }
+      close $vsrc
+      if {$sources == 0} { error "power_corner: no TopMetal2 strap end of $rail to feed" }
+      puts "power_corner: $rail fed at $sources points ($feed)"
+      set source_args [list -vsrc $stem.vsrc]
+    } else {
+      # Count the placed pin shapes
+      # Without a source file the solver feeds the net at its placed pins, and
+      # it falls back to a bump pattern where none is placed, so an unplaced
+      # pin stops the session.
+      set pin_shapes 0
+      foreach port [$net getBTerms] {
+        foreach pin [$port getBPins] {
+          if {[$pin getPlacementStatus] in {NONE UNPLACED}} { error "power_corner: pin [$port getName] of $rail is not placed" }
+          foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "TopMetal2"} { incr pin_shapes }
+          }
+        }
+      }
+      if {$pin_shapes == 0} { error "power_corner: no TopMetal2 pin shape of $rail to feed" }
+      puts "power_corner: $rail fed at its $pin_shapes TopMetal2 pin shapes ($feed)"
+      set source_args [list -source_type FULL]
     }
-    close $vsrc
-    if {$sources == 0} { error "power_corner: no TopMetal2 strap of $rail to feed ($feed)" }
-    puts "power_corner: $rail fed at $sources points ($feed)"
 
     # Solve the rail
-    set_pdnsim_net_voltage -net $rail -voltage $source_volts
-    analyze_power_grid -net $rail -vsrc $stem.vsrc -voltage_file $stem.voltage.csv
+    if {$grid_currents} {
+      analyze_power_grid -net $rail {*}$source_args -voltage_file $stem.voltage.csv -enable_em
+      write_pg_spice -net $rail {*}$source_args $stem.sp
+    } else {
+      analyze_power_grid -net $rail {*}$source_args -voltage_file $stem.voltage.csv
+    }
 
     # Report the worst drop from the solved voltages
     # The voltage file is deleted after reading, since each is 5 MB and the log keeps the worst cell.
@@ -124,5 +146,10 @@ foreach feed {ends straps} {
     file delete $stem.voltage.csv
     puts [format "power_corner: IR %s %s %s %s worst drop %.6f V, %s" $activity_name $corner $rail $feed $worst $worst_at]
   }
+}
+# Write the grid's shapes for the current check
+if {$grid_currents} {
+  source [file join [file dirname [info script]] grid_shapes.tcl]
+  write_grid_shapes $out.grid.tsv $rails
 }
 puts "power_corner: done"
