@@ -682,3 +682,78 @@ figures before and after.
      - ``make check-ir-shift-<folder>`` (an own check of each shipped
        database), ``make power-sheet-fault`` and ``make
        check-ir-shift-fault``
+
+Release 1.6 findings
+--------------------
+
+The cases K1 to K4 are findings of the review of release 1.5, read as a
+chip team's power and reliability review reads the hand-off before tapeout.
+None of them changed a database: the nine layouts rebuild with the digests
+of releases 1.2 to 1.5. The records ``runs/power-figures.rst`` and
+``runs/grid-em.rst`` give the reports and the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - medium
+     - The power sheet's register power was 27% below sign-off's for the
+       same activity and parasitics (16.30 against 22.28 mW in grade 140's
+       revision A), and one scan flop had 6.45 uW of internal power in the
+       layout tool against 8.88 uW in sign-off's timer, with no finding of
+       which one is right. The shift budget might have been low by a
+       similar share.
+     - The flop's internal power was worked by hand from its Liberty
+       tables. The library's reading, in which a table without a state
+       condition covers only the states that no conditioned table covers,
+       gives the layout tool's 6.45 uW, and adding that table on top gives
+       sign-off's 8.88 uW. The same readings explain all 3,101 registers.
+       The sheet keeps the layout tool's power, and sign-off's figure is
+       pending with a ``tool:`` reason.
+     - ``make flop-power-hand``, ``runs/power-figures.rst`` (section
+       Register power)
+   * - K2
+     - medium
+     - The sheet's static drop fed along the straps was 0.9 to 1.8 times
+       sign-off's, rail by rail, for a reason not found, and the judged
+       drop comes from the same solve.
+     - With sign-off's own cell powers set in the layout tool, the feed,
+       the resistances and the database changed nothing. Sign-off's solver
+       joins each cell's rail under its whole supply pin, and with point
+       pins it gives the layout tool's figure. One rail was worked through
+       by hand and agrees with the sheet. The feed along the straps now
+       holds the block's own supply pins, which gives the same figures, and
+       ``check-ir-shift-<folder>`` also holds the functional drop to 3%.
+       Sign-off's drop is pending with a ``tool:`` reason.
+     - ``runs/power-figures.rst`` (section Static IR drop), ``make
+       check-ir-shift-<folder>``
+   * - K3
+     - high
+     - The supply grid had no electromigration figure, although the kit
+       gives an average current limit for every layer and via, and sign-off
+       has no such check.
+     - ``make check-em-<folder>`` solves each rail's network again at the
+       fast corner for the functional window and shift with 0101, with
+       both feeds, and judges every grid segment and every via cut against
+       the process specification's limits. The worst share is 22.1%, on a
+       Metal1 rail, so no grid change was needed.
+     - ``make check-em-<folder>`` (an own check of each shipped database),
+       ``make check-em-fault``, ``runs/grid-em.rst``
+   * - K4
+     - low
+     - The power record said that ``make signoff`` does not run the IR
+       checks, while its clean-clone section showed that it does. The
+       hand-off's table of what was not checked had no row for
+       electromigration of signal and clock nets, dynamic IR drop or
+       stuck-at coverage.
+     - The record's line was corrected, and the hand-off has the three
+       rows, each with its reason. The README has the row
+       ``electromigration, grid``.
+     - ``make test-docs``, ``doc/handoff.rst`` (section What was not
+       checked)

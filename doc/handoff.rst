@@ -500,12 +500,15 @@ power-sheet``, adds for each shipped database the same window and two scan
 shift windows at all three corners, with the static IR drop of each rail.
 The sheet's drop in shift is the project's own figure and is not a
 sign-off figure, since sign-off judges one activity. It is held to the 3%
-limit by the own checks ``make check-ir-shift-reva-eco1``,
-``check-ir-shift-revb-eco1`` (each also with ``GRADE=160``) and
-``check-ir-shift-rect``, which ``make signoff`` runs. Every figure of the
-sheet below is from the run ``make THREADS=4 power-sheet`` with the
+limit, with the sheet's worst functional drop, by the own checks ``make
+check-ir-shift-reva-eco1``, ``check-ir-shift-revb-eco1`` (each also with
+``GRADE=160``) and ``check-ir-shift-rect``, and the grid's currents are
+held to the kit's electromigration limits by ``make check-em-<folder>``
+(section Grid electromigration). ``make signoff`` runs both. Every figure of
+the sheet below is from the run ``make THREADS=4 power-sheet`` with the
 scripts of commit bf5ebd0 on the shipped databases, whose outputs are in
-``build/power-sheet/<folder>/``.
+``build/power-sheet/<folder>/``. The sheet of release 1.6, with its changed
+feed along the straps, gave every figure of these tables again.
 
 Sign-off window
 ~~~~~~~~~~~~~~~
@@ -535,7 +538,14 @@ IR drop, VSS                1.10 mV worst (0.091%),      1.56 mV worst (0.130%),
 =========================== ============================ ============================
 
 The drop limit is 3% per rail. The drop is static, with ideal supplies at
-the 43 pin shapes of each net (section Supply pins). The macro power agrees
+the 43 pin shapes of each net (section Supply pins). Note that two of these
+figures rest on sign-off's own calculation, which differs from the
+library's and from the power sheet (``runs/power-figures.rst``). Its
+sequential power is about 6 mW high, because it adds each scan flop pin's
+unconditioned internal power table on top of the state-dependent ones. Its
+IR drop is low on rails that run under wide cells, because its solver
+joins the rail under the whole width of each cell's supply pin. Use the
+power sheet's figures for both. The macro power agrees
 with the macros' Liberty read energy times the pixel rate for seven reads and
 one idle 3D bank a pixel, 42.09 mW at 140.06 Mpixel/s and 48.08 mW at
 160 Mpixel/s (``runs/power-window.rst`` gives the read energies,
@@ -570,19 +580,21 @@ eight SRAMs), registers, clock tree (clock buffers and clock gates) and
 combinational logic. Power is in mW and leakage in uW. The IR drop is in mV
 for two feeds. *Ends* holds only the strap ends on the die edges at the
 supply, as a top level that meets the block at its edges does. *Straps*
-holds every strap over its whole length, as sign-off holds the pin shapes,
-and is the case for a top level that continues its TopMetal2 straps onto
-the block's. The 3% limit is judged on the ends, in percent of the nominal
-1.2 V.
+holds the block's supply pins, the TopMetal2 straps over their whole
+length, at the supply, as a top level that feeds every strap does and as
+sign-off holds them. The 3% limit is judged on both feeds, in percent of
+the nominal 1.2 V.
 
-Note that the sheet's register power is about 27% below sign-off's for the
-same activity and parasitics (16.3 against 22.3 mW in grade 140's
-functional window). The layout tool and sign-off's timer give one scan flop
-different internal power from the same activity, most likely because they
-weigh its state-dependent power tables differently, and which one is right
-was not found. Until this is resolved, take the register figures of the
-sheet as low by up to 7 mW in the functional window, and use sign-off's
-typical figure under Sign-off window for the functional budget at 1.20 V.
+The sheet's register power is 27% below sign-off's for the same activity
+and parasitics (16.3 against 22.3 mW in grade 140's functional window).
+The sheet's figure is the library's. The internal power of one scan flop,
+worked by hand from its Liberty tables (``make flop-power-hand``), gives the
+sheet's 6.45 uW, where sign-off's timer gives 8.88 uW by adding each pin's
+table without a state condition on top of the state-dependent tables. The
+same reading explains the whole register difference of every database
+(``runs/power-figures.rst``). Budget the functional window and scan shift
+on the sheet's figures. Sign-off's are about 6 mW higher in the functional
+window.
 
 Grade 140, revision A, eco1 (``build/power-sheet/reva-eco1``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -696,8 +708,38 @@ rect            24.72          36.29          48.52          0.217 (VSS, 0101, f
 The worst drop in shift is a tenth of the limit with the block fed at its
 edges alone, so the shift pattern sets no supply rule beyond section Supply
 pins. The sheet's functional drop, fed along the straps, is 0.122 to
-0.135% against sign-off's 0.092 to 0.133%. Dynamic drop, electromigration
-and the capture cycles of a test pattern were not analysed.
+0.135% against sign-off's 0.092 to 0.133%. The sheet's figure is the
+physical one: on the worst rail of grade 140's revision A, a hand
+calculation gives 0.939 mV along the stub where the sheet gives 0.942 mV and
+sign-off 0.128 mV (``runs/power-figures.rst``). Dynamic drop and the
+capture cycles of a test pattern were not analysed.
+
+Grid electromigration
+~~~~~~~~~~~~~~~~~~~~~
+
+Every special-wire segment and every via of VDD and VSS was judged against
+the average current limits of the SG13G2 Process Specification (section
+2.15, Maximum Current Densities), which are ratings for 11 years at 105 C.
+The currents are those of the sheet's static solve at the fast corner, for
+the functional window and for shift with 0101, with both feeds. The method
+and the tables by layer, place and SRAM are in ``runs/grid-em.rst``.
+
+=============== ================ ====================================
+Database        Worst share of   Where
+                its limit
+=============== ================ ====================================
+140 eco1, A     18.2%            Metal1 rail, functional window
+140 eco1, B     18.6%            Metal1 rail, functional window
+160 eco1, A     22.0%            Metal1 rail, functional window
+160 eco1, B     22.1%            Metal1 rail, functional window
+rect            17.0%            Metal1 rail, functional window
+=============== ================ ====================================
+
+The upper grid and the vias carry under 7% of their limits, and each SRAM
+draws 5.2 to 6.2 mA through 312 or 408 vias at under 1% of the per-cut
+limit. The kit gives no derating to 125 C, the slow timing corner. The
+worst share would still pass with the limits derated by a factor of 4.5.
+Signal and clock nets are not judged (section What was not checked).
 
 Worst paths
 -----------
@@ -902,6 +944,18 @@ What was not checked
    * - Glitch power
      - The activity comes from a simulation without cell delays (power
        check of ``mangerite-reva``).
+   * - Dynamic IR drop
+     - Only the static drop was computed, from power averaged over each
+       window. No cycle-by-cycle current, decoupling or package model was
+       analysed, and the flow has no tool for it.
+   * - Electromigration of signal and clock nets
+     - These nets carry alternating current, for which the SG13G2 Process
+       Specification (section 2.15, Maximum Current Densities) gives no
+       limit, so only the supply grid is judged (section Power).
+   * - Stuck-at test coverage
+     - No ATPG tool is installed, so there is no pattern set and no fault
+       coverage figure. The eight chains were shown to shift end to end in
+       simulation and by the chain check, but capture was not tested.
    * - Power of other traffic
      - Only the workload's own seed, clock phase and table set were run
        (``runs/power-window.rst``).
@@ -976,7 +1030,7 @@ Open items
 
 These are the known weaknesses of the shipped databases and of the
 project's checks, as the releases found them. None of them is a missed
-limit. An item that release 1.5 resolved keeps its text and says so.
+limit. An item that a later release resolved keeps its text and says so.
 
 * Grade 160 keeps +0.120 ns of setup at the slow corner, in the table
   loader's read-back path, and +0.23 ns in the blend products. It has no
@@ -1106,7 +1160,11 @@ Release 1.5 found these:
   sign-off's for the same activity and parasitics, and one scan flop shows
   6.45 against 8.88 uW of internal power in the two tools. Which one is
   right was not found. Its IR drops fed along the straps are 0.9 to 1.8
-  times sign-off's rail by rail, for a reason not found.
+  times sign-off's rail by rail, for a reason not found. Release 1.6
+  resolved both: the library supports the sheet's register power, and
+  sign-off's solver joins the rail under each cell's supply pin
+  (``runs/power-figures.rst``). Sign-off's two figures stay listed as
+  pending with a ``tool:`` reason.
 * The shift power covers shift only: no capture cycle, no glitch, the
   SRAMs' read data idle (448 nets unknown), clock pins at the constraints'
   activity, one fill seed and one phase of the two clocks.
@@ -1115,3 +1173,28 @@ Release 1.5 found these:
   supply straps, and a host with cells were not tried. On the buried-pin
   copy the router's own reports still called the design routed with no
   wiring fault, so only the trial's own checks fail it.
+
+Release 1.6 found these:
+
+* Sign-off's power adds each pin's unconditioned internal power table of
+  the scan flops on top of the state-dependent ones, so its sequential and
+  total power of the functional window are about 6 mW high in every
+  database. Its static IR drop is low on rails under wide cells (0.912
+  against 1.739 mV on the worst VDD rail of grade 140's revision A with the
+  same cell powers). Both stay pending with a ``tool:`` reason
+  (``signoff/pending``), and the power sheet's figures stand in.
+* The electromigration check spreads each resistor's current evenly over
+  the cuts that the resistor stands for, and the solver splits an array
+  into two such resistors. Crowding at the edge of an array is not seen.
+* The electromigration check takes the width of the widest grid shape that
+  holds a resistor. A Metal2 or Metal3 pad of a rail's via stack is 0.29 or
+  0.20 um wide, at or near the narrowest width that the specification rates,
+  and carries at most 3.1 uA.
+* The layout tool's own current report leaves out rail stretches that end
+  without a via, so the check solves the tool's network again in ngspice.
+  The solve gave the tool's worst cell drop within 1 uV in all forty cases,
+  but the branch currents themselves have no second source.
+* The hand calculation of register power covers one scan flop at the
+  typical corner in the functional window, and both it and the tools take
+  the flop's pins as independent.
+

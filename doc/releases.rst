@@ -27,6 +27,10 @@ Release Commit   Change
                  scan shift, route trial of the shipped abstracts, grade 160
                  setup goal, revision B's port timing on its final
                  extraction, short README; no database rebuilt
+1.6     see 1.6  electromigration check of the supply grid, register power
+                 settled by hand from the library, IR drop against
+                 sign-off's explained, feed along the straps at the block's
+                 own pins; no database rebuilt
 ======= ======== ============================================================
 
 Digests and clean clones
@@ -81,6 +85,31 @@ revision B's ``e36483b3`` at 1f5311c (``runs/drc-extra.rst``). The DEF
 digests of release 1.1 were not recorded. Release 1.2's base layouts were
 first built at commit 392bb78, and every later release rebuilt them byte for
 byte.
+
+Release 1.6
+-----------
+
+Release 1.6 completes the power side of the hand-off and rebuilds no
+database (``runs/grid-em.rst``, ``runs/power-figures.rst``). It adds:
+
+* an electromigration check of the supply grid (``make check-em-<folder>``)
+  in ``make signoff``, which judges every grid segment and via cut of VDD
+  and VSS at the fast corner, in the functional window and in shift with
+  0101, with both feeds, against the process specification's limits
+  (worst 22.1%, on a Metal1 rail of grade 160)
+* the internal power of one scan flop worked by hand from its Liberty
+  tables (``make flop-power-hand``), which shows that the library supports
+  the power sheet's register power and that sign-off's is about 6 mW high
+* the cause of the IR difference against sign-off, whose solver joins each
+  cell's rail under its supply pin, with one rail worked by hand; the sheet
+  feeds its drop along the straps at the block's own supply pins, and its
+  IR check also holds the functional drop to 3%
+* the two sign-off figures pending with a ``tool:`` reason, and the
+  hand-off's rows for what was not checked
+
+Release 1.6 is declared at the commit that adds this section, once a clean
+clone of it has built and judged every product; the clone's results follow
+here.
 
 Release 1.5
 -----------

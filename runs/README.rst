@@ -181,6 +181,27 @@ run and is written by ``signoff run --record``.
      - 0 (route trial markers)
      - as released
      - as released
+   * - `grid-em <grid-em.rst>`_ (release 1.6: electromigration of the supply
+       grid, no database rebuilt)
+     - the five shipped databases, every grid segment and via at most 22.1%
+       of its limit
+     - as released
+     - 0
+     - as released
+     - \-
+     - \-
+     - as released
+     - as released
+   * - `power-figures <power-figures.rst>`_ (release 1.6: register power by
+       hand, IR drop against sign-off's, feed along the straps at the pins)
+     - the five shipped databases, power sheet unchanged in every figure
+     - as released
+     - 0
+     - as released
+     - \-
+     - \-
+     - as released
+     - as released
 
 Other records: `router-markers <router-markers.rst>`_ (the router's markers at
 the ink-out pins), `power-window <power-window.rst>`_ (power over the
