@@ -480,7 +480,11 @@ straps (4 um) run north-south and TopMetal2 straps (4.8 um) east-west, both
 at 75.6 um. VDDARRAY joins VDD. The block's supply pins are its TopMetal2
 straps. Since no TopMetal2 line is wider than 5 um, the kit's 5 um spacing
 rule for wide parallel TopMetal2 lines does not bind, and the grid has no
-rings.
+rings. Each rail meets a TopMetal1 strap through a stack of 1x10 cut arrays
+on Via1 to Via4 and a 1x4 array on TopVia1, and TopVia2 joins the top
+straps with 2x2 arrays. At the fast corner the most loaded rail segment,
+beside a stack, carries about a fifth of the kit's average current limit,
+and every other segment and cut far less (``runs/grid-em.rst``).
 
 Rectangular derivative
 ----------------------

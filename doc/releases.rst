@@ -27,7 +27,7 @@ Release Commit   Change
                  scan shift, route trial of the shipped abstracts, grade 160
                  setup goal, revision B's port timing on its final
                  extraction, short README; no database rebuilt
-1.6     see 1.6  electromigration check of the supply grid, register power
+1.6     65b02d8  electromigration check of the supply grid, register power
                  settled by hand from the library, IR drop against
                  sign-off's explained, feed along the straps at the block's
                  own pins; no database rebuilt
@@ -77,6 +77,11 @@ Release      Layout               DEF / GDS            Clean clone
                                                        74 min; nine whole and nine release runs
                                                        SIGNOFF PASS, 119 own checks passed, the nine
                                                        layouts byte for byte
+1.6          every layout         as in 1.2 to 1.4     ``make -j 3 signoff THREADS=6`` at 65b02d8 in
+                                                       100 min, ``make -j 3 release THREADS=6`` in
+                                                       79 min; nine whole and nine release runs
+                                                       SIGNOFF PASS, 124 own checks passed, the nine
+                                                       layouts byte for byte
 ============ ==================== ==================== ================================================
 
 The GDS digests of release 1.0 were not recorded at the release commit; the
@@ -107,9 +112,25 @@ database (``runs/grid-em.rst``, ``runs/power-figures.rst``). It adds:
 * the two sign-off figures pending with a ``tool:`` reason, and the
   hand-off's rows for what was not checked
 
-Release 1.6 is declared at the commit that adds this section, once a clean
-clone of it has built and judged every product; the clone's results follow
-here.
+Release 1.6 is declared at commit 65b02d8, whose files a clean clone built
+and judged; later commits change only documents and records. The clean
+clone's ``make -j 3 signoff THREADS=6 SIGNOFF_ARGS=--record`` took 100
+minutes (5,979 s, with CI running beside it for its first 13 minutes). It
+rebuilt all nine layouts byte for byte (the DEF and GDS digests of the table
+above), all nine whole runs ended in SIGNOFF PASS (30 checks for
+``mangerite-rect`` and each base revision A, 32 for each base revision B,
+31 for each ``eco1`` run; the record check is not applicable in a run that
+writes the record, and the rewritten ``runs/signoff.csv`` equals the
+committed one), and all 124 own checks passed (16 of the derivative, 40 of
+the base, 68 of ``eco1``), among them the five new electromigration checks,
+whose reports equal the working tree's, and the IR checks, whose sessions
+gave the working tree's power and drop in every cell. The clone's ``make -j 3 release THREADS=6`` then took 79 minutes (4,754 s),
+and all nine release runs ended in SIGNOFF PASS with the record within its
+bounds: ``mangerite-rect`` with faults 12 of 12 (32 checks), the base runs
+with 9 of 9 (revision A, 32 checks) and 12 of 12 (revision B, 33 checks),
+the ``eco1`` runs with 11 of 11 (revision A) and 9 of 9 (revision B), 33
+checks each, in both grades. CI passed
+at 65b02d8 in 776 s, beside the clean clone's sign-off.
 
 Release 1.5
 -----------
