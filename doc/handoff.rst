@@ -4,12 +4,15 @@ Mangerite-CME hand-off notes
 Mangerite-CME comes to you as one flat hardened block, ``mangerite``, in IHP
 SG13G2. Its outline is an L of 2,196.00 x 1,372.56 um, whose northeast notch
 of 1,098.24 x 823.62 um is left free for the halftoner's line buffer, with
-the inner corner at (1,097.76, 548.94). These notes are of release 1.5,
-which adds shift-mode timing models, a power sheet and a route trial of the
-abstracts to the five shipped databases of release 1.4: the rectangular
-derivative for a second host (see Rectangular derivative) and the products
-of release 1.3. Those ship the metal change
-``eco1`` (see Metal revision) on the base layers of release 1.2. Release 1.2 comes in two speed grades of the same RTL, pins, outline and macros:
+the inner corner at (1,097.76, 548.94). These notes are of release 1.6,
+which adds the electromigration check of the supply grid (see Grid
+electromigration) and settles the power sheet against sign-off (see Power)
+on top of release 1.5's shift-mode timing models, power sheet and route
+trial of the abstracts, all on the five shipped databases of release 1.4:
+the rectangular derivative for a second host (see Rectangular derivative)
+and the products of release 1.3. Those ship the metal change ``eco1`` (see
+Metal revision) on the base layers of release 1.2. Release 1.2 comes in two
+speed grades of the same RTL, pins, outline and macros:
 grade 140 with ``px_clk`` at 7.14 ns (140 MHz) and grade 160 with ``px_clk``
 at 6.25 ns (160 MHz). The latency is 16 ``px_clk`` cycles from the input
 register to the output register in both grades (17 from transfer to

@@ -13,7 +13,7 @@ Ports
 =================== ===== ===== ============ ================================================
 Port                Dir   Width Clock        Use
 =================== ===== ===== ============ ================================================
-``px_clk``          in    1                  pixel clock, 140 MHz
+``px_clk``          in    1                  pixel clock, 140 MHz (grade 140) or 160 MHz (grade 160)
 ``px_rst_n``        in    1     async        pixel-side reset, active low
 ``px_in_valid``     in    1     px_clk       pixel offered
 ``px_in_ready``     out   1     px_clk       pixel accepted (from a register)
@@ -147,8 +147,11 @@ Pixel stream
 
 A transfer happens at a rising edge of ``px_clk`` where both valid and ready
 are high, on each side. ``ink_out_valid`` stays high, with data and marks
-unchanged, until its transfer. Pixels leave in the order in which they came in,
-none is lost or repeated, and each keeps its marks.
+unchanged, until its transfer. The source may drop ``px_in_valid``, or change
+``px_in_data`` and ``px_in_mark``, before a transfer: only transfers count,
+for the pixels and for the line state (see Table access). Pixels leave in the
+order in which they came in, none is lost or repeated, and each keeps its
+marks.
 
 With ``ink_out_ready`` held high, a pixel taken at edge *t* is offered on
 ``ink_out`` from edge *t* + 16 and taken at edge *t* + 17, so the bench
@@ -159,7 +162,9 @@ before it raises ``ink_out_ready``. The block never waits for ready before it
 raises valid, so that halftoner never deadlocks it, and an empty output never
 stalls the pipeline. ``px_in_ready`` falls in the cycle after the first
 one in which offered inks are not taken, so at most one more pixel is taken
-while the output is held.
+while the output is held. It rises again in the cycle after the first cycle
+in which the output is not held, unless another cause in Flow control keeps
+it low.
 
 Ink levels
 ~~~~~~~~~~
@@ -183,8 +188,8 @@ Flow control
 
 ``px_in_ready`` is low:
 
-* while the pixel side is in reset, and for at least 4 and at most 8 cycles
-  after the synchronized release (see Resets);
+* while the pixel side is in reset, and after that until the 4th to 8th
+  rising edge of ``px_clk`` after the synchronized release (see Resets);
 * while the pipeline is stalled by the held output;
 * from the stop for a table access until the grant has been dropped.
 
@@ -195,22 +200,33 @@ The curves and tables may only be accessed between pages, with the pixel
 pipeline stopped and empty. Software does this:
 
 1. Set ``CTRL.REQ``.
-2. Wait for ``STATUS.GRANT``.
+2. Wait for ``STAT.GRANT``.
 3. Write or read the curve nodes and table words.
-4. Clear ``CTRL.REQ``. Pixel intake resumes once ``STATUS.GRANT`` is low.
+4. Clear ``CTRL.REQ``. Pixel intake resumes once ``STAT.GRANT`` is low.
 
 The pixel side keeps a line state, which a transfer with ``px_in_mark[0]``
 sets and a transfer with ``px_in_mark[1]`` clears (a pixel with both marks is
 a line of one pixel and leaves the state clear). Once the synchronized request
 is high, the pixel side stops intake in the first cycle in which the line
-state, including that cycle's own transfer, is clear. ``px_in_ready`` is low
-from the next cycle. A line that begins in the cycle in which the request is
-first seen is therefore finished before the stop, and every pixel of a line
-uses the same tables. The pixel side grants access once every stage and the
-output are empty, that is once the halftoner has taken the last pixel.
+state, including that cycle's own transfer, is clear (the stop cycle).
+``px_in_ready`` is low from the next cycle. A line that begins in the cycle in
+which the request is first seen is therefore finished before the stop, and
+every pixel of a line uses the same tables. The pixel side grants access once
+every stage and the output are empty, that is once the halftoner has taken the
+last pixel.
 
 The grant is dropped once the synchronized request is low and no access is in
 progress. ``px_in_ready`` rises one cycle later at the earliest.
+
+With REQ held set, the grant rises at the second rising edge of ``px_clk``
+after the later of two edges: the one that ends the stop cycle, and the one at
+which the halftoner takes the last pixel. GRANT reads 1 in every STAT read
+that ends 3 ``px_clk`` cycles and 4 ``hclk`` cycles or more after that later
+edge. After the write that clears REQ, when no access is in
+progress and the output is not held, ``px_in_ready`` rises at the 4th or 5th
+rising edge of ``px_clk`` after the ``hclk`` edge that ends the write, so
+within 5 ``px_clk`` cycles. Both bounds hold where a synchronizer takes a new
+value one edge late.
 
 Address map
 -----------
@@ -248,16 +264,19 @@ The rectangular derivative is a new layout that carries ``eco1`` in its
 netlist. Software sees the function of revision 1, so its INFO reads
 0x0000_0111 after reset, as on the ``eco1`` databases.
 
-The status bits are synchronized copies of the pixel side's state and lag it
-by up to three ``hclk`` cycles:
+REQ reads ``CTRL.REQ``, with no lag. GRANT, BUSY and PXRST are synchronized
+copies of the pixel side's state and lag it by up to three ``hclk`` cycles: a
+STAT read shows them as the pixel side held them two to three ``hclk`` cycles
+before the ``hclk`` edge that ends the read.
 
 ======= ==================================================================
 Bit     Meaning
 ======= ==================================================================
-REQ     the request bit as written
+REQ     ``CTRL.REQ``
 GRANT   the pixel side is stopped and empty and grants table access
 BUSY    the pixel side holds at least one pixel
-PXRST   the pixel side is in reset
+PXRST   set from the assertion of ``px_rst_n`` until the end of the hold-off
+        after its release, when ``px_in_ready`` may first rise
 ======= ==================================================================
 
 Transfer timing
@@ -290,13 +309,19 @@ Table access while pixels use the same bank                 cannot happen: acces
 Curve write while the curve is in use                       cannot happen, for the same reason
 REQ cleared while an access is in flight                    the access ends normally, the grant is held until it has ended
 REQ cleared with an access in the next transfer             that access gets ERROR
-REQ set again before GRANT was seen low                     the grant may stay high, and intake may never reopen
+REQ set again before GRANT was seen low                     the grant may stay high, and intake then stays closed until REQ is
+                                                            cleared and the grant has been dropped
 Two AHB accesses                                            done in bus order, one at a time
 ``hresetn`` during an access                                the access is abandoned, the addressed word keeps its old value
-                                                            or takes the new one, and no other word or node changes
-``px_rst_n`` during an access                               the access ends with ERROR, or with OKAY where its acknowledge was
-                                                            already crossing and the access was done. The addressed word keeps
-                                                            its old value or takes the new one, and no other word or node changes
+                                                            or takes the new one, and no other word or node changes. The
+                                                            word has settled before intake resumes
+``px_rst_n`` during an access                               the access ends with ERROR, or with OKAY only where ``px_rst_n``
+                                                            came less than four ``hclk`` cycles before the end of the data
+                                                            phase; a write that ends with OKAY has changed the word. An
+                                                            access refused in its first data-phase cycle changes nothing.
+                                                            Only an accepted write that the reset ends with ERROR may leave
+                                                            the new value: the word keeps its old value or takes the new one,
+                                                            and no other word or node changes
 REQ cleared before GRANT was given                          the stop is withdrawn and intake reopens without a grant
 =========================================================== =================================================================
 
@@ -319,13 +344,17 @@ cycles) followed by the return of its handshake to idle.
 =========================== ======================================================================
 Reset                       Effect
 =========================== ======================================================================
-``px_rst_n`` alone          Every pixel in the pipeline and the output is dropped. ``px_in_ready``
-                            and ``ink_out_valid`` are low from the assertion until after the
-                            release. The grant is dropped, PXRST is set, and a pending or new table
-                            access ends with ERROR. After the release ``px_in_ready`` stays low for
-                            at least 4 cycles, so that the request synchronizer has refilled and a
-                            set REQ stops intake before any pixel is taken. With REQ still set the
-                            pixel side then grants again without taking a pixel.
+``px_rst_n`` alone          Every pixel in the pipeline and the output is dropped, and the line
+                            state is cleared. ``px_in_ready`` and ``ink_out_valid`` are low from
+                            the assertion until after the release. The grant is dropped, PXRST is
+                            set, and a pending or new table access ends with ERROR, except an
+                            access already done (see Outcomes where requests meet). The
+                            synchronized release is the second rising edge of ``px_clk`` after
+                            ``px_rst_n`` rises (with ``scan_mode`` high, the rise itself). With
+                            REQ clear, ``px_in_ready`` rises at the 4th to 8th rising edge after
+                            it. This hold-off lets the request synchronizer refill, so that a set
+                            REQ stops intake before any pixel is taken, and the pixel side then
+                            grants again without taking a pixel.
 ``hresetn`` alone           CTRL is cleared and the AHB state is idle. The pixel side sees REQ low,
                             ends any access in progress, drops the grant, and resumes intake.
                             Pixel traffic is otherwise not disturbed.
