@@ -222,11 +222,11 @@ With REQ held set, the grant rises at the second rising edge of ``px_clk``
 after the later of two edges: the one that ends the stop cycle, and the one at
 which the halftoner takes the last pixel. GRANT reads 1 in every STAT read
 that ends 3 ``px_clk`` cycles and 4 ``hclk`` cycles or more after that later
-edge. After the write that clears REQ, when no access is in
-progress and the output is not held, ``px_in_ready`` rises at the 4th or 5th
-rising edge of ``px_clk`` after the ``hclk`` edge that ends the write, so
-within 5 ``px_clk`` cycles. Both bounds hold where a synchronizer takes a new
-value one edge late.
+edge. After the write that clears REQ, when no access is in progress and the
+output is not held, ``px_in_ready`` rises at the 4th or 5th rising edge of
+``px_clk`` after the ``hclk`` edge that ends the write (the 3rd or 4th where
+the stop is withdrawn before the grant is given), so within 5 ``px_clk``
+cycles. Both bounds hold where a synchronizer takes a new value one edge late.
 
 Address map
 -----------
